@@ -1,0 +1,24 @@
+module msr_bitmap_rf (
+  input  logic        clk,
+  input  logic        read,
+  input  logic [6:0]  raddr,
+  output logic [63:0] rdata,
+  input  logic        write,
+  input  logic [6:0]  waddr,
+  input  logic [63:0] wdata
+);
+
+  // whole rows are written, so the bit mask is tied on
+  fakeregfile_128x64 u_macro (
+    .rclk      (clk),
+    .ren_in    (read),
+    .raddr_in  (raddr),
+    .rdata_out (rdata),
+    .wclk      (clk),
+    .wen_in    (write),
+    .waddr_in  (waddr),
+    .wdata_in  (wdata),
+    .wmask_in  ({64{1'b1}})
+  );
+
+endmodule
