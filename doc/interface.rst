@@ -495,6 +495,9 @@ sends it on in the next cycle:
   sends the response in place of the request, one cycle later.
 * A response is sent on unchanged.
 
+A response keeps the request's hop count (zero), tag and address, and its
+``error`` and ``core_reset`` bits are set by the node.
+
 The node answers from copies of its registers kept in the ``ring_clk`` domain.
 
 .. list-table::
@@ -555,6 +558,10 @@ the last snapshot taken before the reset. A snapshot that was in flight when
 steady from 4 ``ring_clk`` cycles after ``core_reset`` is first seen. Once the
 reset ends, reads reach the cleared counters within 16 ``ring_clk`` cycles.
 
+After a ring reset, counter reads return zero until the second handshake
+round after the reset has completed, at most 8 ``ring_clk`` cycles after
+``ring_out_live`` rises; the 10-cycle age bound holds from then on.
+
 ``ring_out_live`` is low while the node is in reset and rises in the first
 cycle in which it takes frames. The upstream node must hold its frames while
 ``ring_out_live`` is low; a frame sent while it is low is lost.
@@ -591,7 +598,9 @@ own clock domain. All flip-flops reset synchronously.
 Readies and ``ring_out_live`` stay low until the logic behind them is out of
 reset, and rise within 8 cycles of their clock after the reset input rises.
 A transfer is taken in the first cycle in which its ready is high. The two
-resets may be asserted together or in any order.
+resets may be asserted together or in any order, except at power-up: both
+must be asserted together before either is released, because the core's CTRL
+copy is undefined until the ring side has been reset once.
 
 Scan
 ----

@@ -1,0 +1,342 @@
+Nanchang-MSR specification
+==========================
+
+Nanchang-MSR is the multipath spray and reassembly unit of a 1.6 Tb/s NIC,
+built in ASAP7 at 1.5625 GHz (period 640 ps). Senders spray the packets of each
+connection over eight bonded 200G ports. The block looks up the message of
+every arriving header, drops duplicates and misses with a code, records each
+accepted packet in a per-message bitmap, returns a placement address to the
+port that delivered the header, and reports a completion when the last packet
+of a message has arrived. It also holds the transmit spray selector and a node
+of the register ring. The behaviour at the ports is given in the interface
+specification; this document describes the
+implementation.
+
+Levels
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - level
+     - contents
+   * - ``msr_slice``
+     - Two update lanes of 128 message slots, the slice's input queues and
+       output arbitration. Hardened once and placed eight times.
+   * - ``msr_top``
+     - The port bay, the header and placement crossbars, posting
+       distribution, completion collection, the spray selector, the ring
+       node, the reset tree, and the eight slices.
+
+The plan sizes the block at 36,000 instances per slice and 34,000 at the top,
+322,000 in all, with 128 SRAM macros. The slice has a parameter ``LANES``
+(accepted 1 to 2, set to 2); the top instantiates the slices without
+overriding it.
+
+Lane
+----
+
+A lane owns 64 sets of two ways. Its memories are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 25 35
+
+   * - store
+     - macros
+     - organisation
+     - contents
+   * - tag array
+     - 2 x ``fakeram7_64x28``
+     - 64 sets x 2 ways x 28 bits
+     - ``H[37:10]``; valid bits in flip-flops (with ``LANES`` = 1 also
+       ``H[3]``)
+   * - context store
+     - 2 x ``fakeram7_128x64``
+     - 128 slots x 128 bits
+     - the whole posting record
+   * - bitmap store
+     - 4 x ``fakeregfile_128x64``
+     - 128 slots x 256 bits
+     - one bit per packet, bits past the length set at posting
+
+Each macro type sits behind a wrapper (``msr_tag_ram``, ``msr_ctx_ram``,
+``msr_bitmap_rf``) with a behavioural model for simulation, because the
+kit's models are empty or have other ports. The valid bits are cleared by
+reset, so no SRAM is initialised. The macros have typical-corner views only:
+figures that depend on them are estimates, and timing derates them by 10%.
+
+One operation, a header or a posting, enters a lane per cycle:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - stage
+     - work
+   * - T
+     - tag read of both ways at ``H[9:4]``
+   * - C
+     - compare both ways, apply the valid bits, a posting one ahead and a
+       free in W of the same cycle, register the slot ``{set, way}``
+   * - R
+     - read context and bitmap at the slot; a posting writes its tag, valid
+       bit and context
+   * - M
+     - merge ``row = bypass_or_read | onehot(index)``, duplicate test on the
+       row before the merge, key check
+   * - W
+     - write the row back, all-ones test, completion and slot free, address
+       ``base + index``
+   * - O
+     - lane queues and the slice's output arbitration
+
+The merge is the one-cycle recurrence that back-to-back headers of one
+message need. The bypass mux in front of it selects, by slot matches
+registered at R, the merge register (operation one ahead), the W-stage
+register (two ahead) or the SRAM read data. A read sampled at the edge at
+which a write lands returns the old row, which the two-ahead source covers.
+When W frees a slot, younger operations on it at R and M turn into misses,
+and C sees the slot free.
+
+A posting takes the tag port for its tag write in its R cycle, which is the T
+cycle of the operation two behind it, so that T slot stays empty and a
+posting costs two lane cycles. Operations of one lane are taken in slice
+arrival order. A header is admitted only with a free entry in the lane's
+placement queue and completion queue (8 entries each), and a posting with a
+free entry in the completion queue.
+
+Top units
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - unit
+     - structure
+   * - port bay
+     - Per port, two-entry skid buffers on the header input and on the
+       placement output, so every ready is a flop, and the port's placement
+       queue of 12 entries, reserved by the header input.
+   * - header crossbar
+     - X1 in the bay: slice hash, round robin per slice, select into a
+       per-slice register, gated by the slice's 6 credits. X2: spine transit
+       into the slice's input register.
+   * - placement crossbar
+     - Y1: spine transit into a per-slice queue of 6 entries in the bay. Y2:
+       round robin per port among the queue heads, into the port's
+       placement queue.
+   * - posting distribution
+     - Skid buffer at the east edge, slice hash, one broadcast bus along the
+       spine with a valid and 6 credits per slice.
+   * - completion collection
+     - A 6-entry queue per slice, a merge per column of two slices, then a
+       pipelined merge chain east to the completion output.
+   * - spray selector, ring node
+     - At the north end of the bay.
+
+Latency
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 76
+
+   * - edge
+     - stage
+     - register written
+   * - 0
+     - P
+     - port input register (header accepted)
+   * - 1
+     - X1
+     - per-slice register in the bay
+   * - 2
+     - X2
+     - slice input register
+   * - 3
+     - T
+     - tag address sampled, C-stage register
+   * - 4
+     - C
+     - slot register
+   * - 5
+     - R
+     - context and bitmap address sampled
+   * - 6
+     - M
+     - merge register
+   * - 7
+     - W
+     - lane queue
+   * - 8
+     - O
+     - slice output register
+   * - 9
+     - Y1
+     - per-slice queue in the bay
+   * - 10
+     - Y2
+     - placement output register
+
+The record is valid 10 cycles after the header is accepted. The limit is 13.
+The three spare cycles are kept for a register after the tag or the context
+read. A register after the bitmap read would need a third bypass source and is
+not planned (review finding R9).
+
+Credit-fed queues
+~~~~~~~~~~~~~~~~~
+
+A slice credit leaves the slice one cycle after its entry is freed and reaches
+the bay's counter one cycle later, so a grant in cycle 0 is followed by the
+next grant on that credit in cycle 4. One transfer per cycle needs at least
+five credits; every credit-fed queue (slice input, posting input, the bay's
+per-slice placement queue, the completion input) has 6. A lane queue entry is
+reserved at T and freed six cycles later when its record leaves, so the lane
+queues have 8.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 15 70
+
+   * - clock
+     - period
+     - source
+   * - ``clk``
+     - 640 ps
+     - south-west corner pin, the MAC cluster's 128-bit word clock
+   * - ``ring_clk``
+     - 4.0 ns
+     - north pin, asynchronous to ``clk``
+
+In shift mode both clocks run at 10 ns. Modes are ``func`` (``scan_en`` low)
+and ``shift`` (``scan_en`` high). Setup is timed at SS 0.63 V 100 C, hold at
+SS and FF, with 5% on-chip variation, setup uncertainty 20 ps and hold
+uncertainty 5 ps (10 ps in B0).
+
+The ring node is the only crossing between the clocks: a request and an
+acknowledge toggle, each through a two-flop synchroniser behind the
+``msr_sync`` wrapper, with the data held stable until the acknowledge
+returns. ``rst_n`` and ``ring_rst_n`` are synchronised in their own domains.
+The core reset then reaches the slices and the top logic through a
+registered tree, so that every flop sees it at the same depth and each
+slice's ``rst_n`` is synchronous. Every flop is a scan flop without an
+asynchronous reset. Clock gates (``msr_icg``, test enable on ``scan_en``)
+gate the wide data registers. Each slice has two scan chains; the top has 16
+``clk`` chains, each a slice chain followed by top flops, and one
+``ring_clk`` chain.
+
+Floorplan
+---------
+
+The die is a 2:1 rectangle, long east-west, about 674 x 337 um before the
+first synthesis sets it again.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - region
+     - place and size
+   * - port bay
+     - West end, full height, about 127 um wide. Header and placement ports
+       0 to 3 on the west edge, 4 to 7 on the south edge, ``clk`` and
+       ``rst_n`` at the south-west corner, spray, ring and scan pins on the
+       north edge.
+   * - slices
+     - Two rows of four, about 128 x 116 um each, 10 um channels, 5 um to the
+       die edge. The north row is mirrored (MX) so that every slice's pins
+       face the spine.
+   * - spine
+     - Between the rows, east of the bay, about 95 um tall: crossbar buses,
+       repeaters, pipeline flops, posting and completion distribution.
+
+The spine height is set just east of the bay, where every slice's header and
+placement buses (about 238 wires each with scan) and the posting bus still
+run east-west: 8 x 238 + 132 = about 2,040 wires. M4 and M6 give about 36
+tracks per um together, so at 60% use the spine needs 2,040 / (36 x 0.6) =
+about 95 um. The top routes to M7, which runs north-south only, so no
+east-west wire crosses a slice.
+
+A slice's pins (about 440) lie on its spine edge, with the clock pin at the
+centre. Lane 0 takes the west half and lane 1 the east half, mirrored. In
+each lane the four bitmap macros stand in two facing pairs with the merge
+logic between them, the context macros beside them, and the tag macros
+nearest the header pins. Every macro is oriented with its pins towards the
+logic it serves. Slice utilisation is 62%, and channels are at most 12 um.
+
+Clock tree
+----------
+
+The core clock must reach every register within 650 ps of the corner pin,
+with skew within 60 ps in each slice and 120 ps overall. With the 5% late
+derate that leaves 650 / 1.05 = 619 ps nominal, planned as 370 ps of top
+trunk to a slice pin and 220 ps inside a slice (590 ps). The trunk runs from
+the corner pin to the centre of the spine and branches as a balanced tree to
+four column taps, each feeding the two slice pins of its column and the top
+logic around it. The bay's registers are fed by a branch taken at the spine
+centre and balanced to the same arrival, so that bay-to-slice paths share the
+trunk and lose no derate on it (review finding R12). Clock nets keep their
+transition within 60 ps.
+
+Power grid and IR drop
+----------------------
+
+One supply pair, VDD and VSS. The slice has rails on M1 and M2, M5 straps
+across the whole slice joined to the rails and to the macros' supply pins on
+M4, M6 straps across them, and its supply pins on the M6 straps (review
+finding R13). The M5 pitch leaves tracks for the bitmap wiring between the
+macros. The top has its own rails and M5 and M6 straps in the bay and spine,
+and M7 straps over the whole die that join the slices' M6 pins, with its
+supply pins on M7. The 3% static drop is shared as 1.0% inside a slice and
+2.0% at the top, at SS, with 2 mW for each 128x64 macro and 1 mW for each
+64x28 macro.
+
+Timing budgets
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - path
+     - budget
+   * - header and placement ports
+     - 290 ps outside the block, from the mean clock arrival at the port
+       registers
+   * - posting and completion
+     - 320 ps
+   * - spray
+     - 260 ps
+   * - ring
+     - 1.6 ns of the 4 ns ring period
+   * - crossings and reset inputs
+     - ``set_max_delay`` 640 ps, hold check removed
+   * - data-net transition
+     - 140 ps (110 ps in B0); clock nets 60 ps
+   * - Vt mix and hold buffers
+     - SLVT at most 35% of cells; hold buffers under 7% of cell area
+
+The slice's port budgets follow from the top: a slice input register sees the
+spine transit of X2 and a slice output register feeds Y1, so the slice's
+constraints give its inputs and outputs the share of the period that the
+top's spine path leaves. Hold on crossbar paths is repaired with delay on the
+short branch, never at an endpoint that also limits setup. Every SRAM input
+needs hold repair, because the macros ask 50 ps of hold and a flop's
+clock-to-output at FF is shorter. A0 repairs hold with a 15 ps margin
+(review finding R11).
+
+B0
+--
+
+B0 adopts the revised aging guidance: hold uncertainty 10 ps and data-net
+transition 110 ps. It is an ECO script on A0's routed slice and top, with
+floorplan, pins, macros and clock tree frozen. Cells may be resized or added,
+with at most 3% of any level's instances added or moved, and setup stays met.
+The ECO is proved equivalent to A0 and signed off with its own configuration.
+A0 stays buildable by make.
