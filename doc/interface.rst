@@ -365,7 +365,11 @@ Lane timing and arbitration
 
 A lane takes one operation per cycle. A header costs one lane cycle. A posting
 costs two: the tag array's single port is taken by the posting's tag write two
-cycles after the posting enters, so no operation enters in that cycle.
+cycles after the posting enters, so no operation enters in that cycle. A
+posting picks its way one stage after the tag compare, where a free by the
+header two ahead of it is already known. To see a free by the header one
+ahead too, a posting never enters in the cycle right after a header, so a
+posting that follows a header costs one cycle more.
 
 A header is admitted into a lane only while the lane has a free entry in its
 placement queue and in its completion queue. A posting needs a free entry in
@@ -375,8 +379,8 @@ stored posting frees its completion entry when it is written.
 
 Between headers and postings of one lane the older is taken first, as stated
 above, so neither waits for an operation that arrived after it. An operation
-at the head of its slice queue waits at most two cycles for an older posting,
-plus any time in which its lane queues are full.
+at the head of its slice queue waits at most three cycles for an older
+posting, plus any time in which its lane queues are full.
 
 Each slice has one header input queue and one posting input queue, each of 6
 entries, fed by credits from the top. A header whose lane cannot admit it

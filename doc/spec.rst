@@ -81,8 +81,8 @@ One operation, a header or a posting, enters a lane per cycle:
      - compare both ways, apply the valid bits, a posting one ahead and a
        free in W of the same cycle, register the slot ``{set, way}``
    * - R
-     - read context and bitmap at the slot; a posting writes its tag, valid
-       bit and context
+     - read context and bitmap at the slot; a posting picks its way and
+       writes its tag, valid bit and context
    * - M
      - merge ``row = bypass_or_read | onehot(index)``, duplicate test on the
        row before the merge, key check
@@ -102,7 +102,11 @@ and C sees the slot free.
 
 A posting takes the tag port for its tag write in its R cycle, which is the T
 cycle of the operation two behind it, so that T slot stays empty and a
-posting costs two lane cycles. Operations of one lane are taken in slice
+posting costs two lane cycles. The plan let a posting pick its way at C, where
+it cannot yet see a slot freed by a header one or two ahead, whose completion
+is only known at W. A posting therefore picks its way at R, where the free of
+the header two ahead is known, and never enters in the cycle right after a
+header, so that no header is one ahead of it. Operations of one lane are taken in slice
 arrival order. A header is admitted only with a free entry in the lane's
 placement queue and completion queue (8 entries each), and a posting with a
 free entry in the completion queue.
