@@ -1,0 +1,34 @@
+include = "signoff/msr_slice.limits.toml"
+design = "designs/msr_slice.json"
+patience = 3
+
+[files]
+synth = "build/msr_slice/synth/msr_slice.v"
+def = "build/msr_slice/final.def"
+gds = "build/msr_slice/final.gds"
+
+[[macro]]
+name = "fakeram7_64x28"
+model = ["tb/macros/fakeram7_64x28.sv"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["tb/macros/fakeram7_128x64.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["tb/macros/fakeregfile_128x64.sv"]
+
+[[mode]]
+name = "func"
+sdc = ["flow/constraints/msr_slice_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/constraints/msr_slice_shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and the chains are stitched after global placement"

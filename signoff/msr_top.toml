@@ -1,0 +1,52 @@
+include = "signoff/msr_top.limits.toml"
+design = "designs/msr_top.json"
+patience = 4
+
+[files]
+synth = "build/msr_top/synth/msr_top.v"
+def = "build/msr_top/final.def"
+gds = "build/msr_top/final.gds"
+
+[[macro]]
+name = "msr_slice"
+lef = "build/msr_slice/views/msr_slice.lef"
+gds = "build/msr_slice/final.gds"
+lib = { slow = "build/msr_slice/views/msr_slice_SS.lib", typical = "build/msr_slice/views/msr_slice_TT.lib", fast = "build/msr_slice/views/msr_slice_FF.lib" }
+
+[[macro]]
+name = "fakeram7_64x28"
+model = ["tb/macros/fakeram7_64x28.sv"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["tb/macros/fakeram7_128x64.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["tb/macros/fakeregfile_128x64.sv"]
+
+[[mode]]
+name = "func"
+sdc = ["flow/constraints/msr_top_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/constraints/msr_top_shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and the chains are stitched after global placement"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "asynchronous core reset pin, synchronised in clk and in ring_clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+modes = ["func"]
+reason = "asynchronous ring reset pin, synchronised in ring_clk"
