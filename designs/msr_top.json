@@ -17,6 +17,7 @@
     "rtl/msr_reset.sv",
     "rtl/msr_top_arbiter.sv",
     "rtl/msr_top_skid.sv",
+    "rtl/msr_top_credit.sv",
     "rtl/msr_top_queue.sv",
     "rtl/msr_top_merge.sv",
     "rtl/msr_bay.sv",

@@ -1,0 +1,67 @@
+module msr_top_skid #(
+  parameter int WIDTH = 8
+) (
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic             scan_en,
+  input  logic             allow,
+  input  logic             in_valid,
+  output logic             in_ready,
+  input  logic [WIDTH-1:0] in_data,
+  output logic             out_valid,
+  output logic [WIDTH-1:0] out_data,
+  input  logic             out_pop
+);
+
+  logic             spare_valid;
+  logic [WIDTH-1:0] spare_data;
+  logic             push;
+  logic             head_free;
+  logic             head_load;
+  logic             spare_load;
+  logic             head_valid_next;
+  logic             spare_valid_next;
+  logic             spare_clk;
+
+  assign push = in_valid & in_ready;
+  assign head_free = ~out_valid | out_pop;
+  assign head_load = head_free & (spare_valid | push);
+  assign spare_load = push & (~head_free | spare_valid);
+
+  assign head_valid_next = ~head_free | spare_valid | push;
+  assign spare_valid_next = (spare_valid & ~head_free) | spare_load;
+
+  // control
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      out_valid <= 1'b0;
+      spare_valid <= 1'b0;
+      in_ready <= 1'b0;
+    end else begin
+      out_valid <= head_valid_next;
+      spare_valid <= spare_valid_next;
+      in_ready <= allow & ~spare_valid_next;
+    end
+  end
+
+  // head on the plain clock, because its load comes late
+  always_ff @(posedge clk) begin
+    if (head_load) begin
+      out_data <= spare_valid ? spare_data : in_data;
+    end
+  end
+
+  // The spare is empty whenever in_ready is high, so it may take the input in
+  // every such cycle. This keeps the late pop out of the clock gate enable.
+  msr_icg u_spare_gate (
+    .clk         (clk),
+    .enable      (in_ready & out_valid),
+    .test_enable (scan_en),
+    .gated_clk   (spare_clk)
+  );
+
+  always_ff @(posedge spare_clk) begin
+    spare_data <= in_data;
+  end
+
+endmodule
