@@ -1,0 +1,47 @@
+FLOW_BUILD_ROOT ?= build
+FLOW_THREADS ?= 4
+SYNTH_TOOL ?= gatesyn
+PNR_TOOL ?= laypnr
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+
+# layout: OpenROAD commands in a Tcl script
+FLOW_PNR = $(PNR_TOOL) -exit -no_splash -threads $(FLOW_THREADS)
+
+# synthesis at the slow corner, memories last
+SYNTH_VTS := RVT LVT SLVT
+SYNTH_LIBS := $(foreach vt,$(SYNTH_VTS), \
+  $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+  $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+  $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+  $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
+  $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib) \
+  $(foreach memory,fakeram7_128x64 fakeram7_64x28 fakeregfile_128x64,$(PLATFORM_DIR)/lib/NLDM/$(memory).lib)
+SYNTH_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach flavour,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
+  $(foreach memory,fakeram7_128x64 fakeram7_64x28 fakeregfile_128x64,$(PLATFORM_DIR)/lef/$(memory).lef)
+# ICGx1 stays out of the list: the RTL instantiates it
+SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQ* DFFASR* DHL* DLL* \
+  ICGx2* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8*
+SYNTH_EFFORT ?= medium
+SYNTH_LEAK_PRICE ?= 0.04
+SYNTH_SCRIPT := tools/synth/synth.tcl
+
+# $(call synthesize,TOP,OUT,RTL,SDC,BLACKBOXES)
+define synthesize
+	@mkdir -p $2/logs
+	@echo "$1: synthesis"
+	@SYNTH_TOP=$1 SYNTH_OUT=$2 SYNTH_RTL="$3" SYNTH_SDC=$4 SYNTH_BLACKBOXES="$5" \
+	SYNTH_LIBS="$(SYNTH_LIBS)" SYNTH_LEFS="$(SYNTH_LEFS)" SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
+	SYNTH_THREADS=$(FLOW_THREADS) SYNTH_EFFORT=$(SYNTH_EFFORT) SYNTH_LEAK_PRICE=$(SYNTH_LEAK_PRICE) \
+	$(SYNTH_TOOL) --run-record $2/logs/synth.run.json $(SYNTH_SCRIPT) > $2/logs/synth.log 2>&1 \
+	  || (tail -20 $2/logs/synth.log; exit 1)
+	@grep -E 'FLOW-040|FLOW-042' $2/logs/synth.log || true
+endef
+
+
+# equivalence of the slice's last netlist with its RTL
+EQUIV_LEVEL_NETLIST ?= $(FLOW_BUILD_ROOT)/msr_slice/place.v
+.PHONY: msr_slice-eqcheck
+msr_slice-eqcheck: $(FLOW_BUILD_ROOT)/msr_slice/place.odb
+	SYNTH_LIBS="$(SYNTH_LIBS)" EQUIV_THREADS=$(FLOW_THREADS) tools/eqcheck/run.sh msr_slice \
+	  $(EQUIV_LEVEL_NETLIST) $(FLOW_BUILD_ROOT)/msr_slice/synth/stages $(FLOW_BUILD_ROOT)/msr_slice/eqcheck $(MSR_RTL)
