@@ -1,0 +1,45 @@
+create_clock -name clk -period 640 [get_ports clk]
+set_clock_uncertainty -setup 20 [get_clocks clk]
+set_clock_uncertainty -hold 5 [get_clocks clk]
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+# scan shift is off in functional mode
+set_case_analysis 0 [get_ports scan_en]
+
+set_max_transition 140 [current_design]
+set_max_transition -clock_path 60 [all_clocks]
+
+# ocv, with twice the margin on the memories, which have a typical view only
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+foreach macro {fakeram7_128x64 fakeram7_64x28 fakeregfile_128x64} {
+  set_timing_derate -early -cell_delay 0.90 [get_lib_cells */$macro]
+  set_timing_derate -late -cell_delay 1.10 [get_lib_cells */$macro]
+}
+
+set data_inputs [all_inputs -no_clocks]
+if {![info exists ::env(MSR_VIEW_SDC)]} {
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+}
+set_load 5 [all_outputs]
+
+# Spine budget. The top's bay register (X1) launches at the edge and reaches
+# a slice pin through the spine, at most about 550 um of repeated M6/M7 wire.
+# At SS that wire costs about 0.5 ps/um under the 5% late derate (275 ps),
+# and the bay flop's clock-to-output about 55 ps, so 340 ps are taken before
+# the slice pin and 280 ps are left inside it after 20 ps of uncertainty.
+# Outputs mirror this: the spine and the bay queue's setup (about 25 ps)
+# take 300 ps after the slice pin.
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+set_input_delay {*}$outside -max 340 $data_inputs
+set_input_delay {*}$outside -min 0 $data_inputs
+set_output_delay {*}$outside -max 300 [all_outputs]
+set_output_delay {*}$outside -min 0 [all_outputs]
+
+# the chains carry no data while scan_en is low, so paths from scan_in and to
+# scan_out are left to the shift mode
+set_false_path -from [get_ports {scan_in[*]}]
+set_false_path -to [get_ports {scan_out[*]}]

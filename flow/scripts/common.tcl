@@ -1,0 +1,92 @@
+set level $::env(FLOW_LEVEL)
+set build $::env(FLOW_BUILD)
+source flow/settings/common.tcl
+source flow/settings/$level.tcl
+set_thread_count $::env(FLOW_THREADS)
+file mkdir $build/reports
+
+# a hardened block brings its abstract and its slow-corner view
+set corner [expr {[info exists ::env(FLOW_CORNER)] ? $::env(FLOW_CORNER) : "SS"}]
+set block_lefs {}
+set block_libs {}
+if {[info exists block]} {
+  set block_lefs [list $::env(BLOCK_VIEWS)/$block.lef]
+  set block_libs [list $::env(BLOCK_VIEWS)/${block}_$corner.lib]
+}
+
+proc load_libraries {} {
+  foreach lef [concat $::cell_lefs $::memory_lefs $::block_lefs] {
+    read_lef $lef
+  }
+  foreach lib [concat [cell_libs $::corner] $::memory_libs $::block_libs] {
+    read_liberty $lib
+  }
+}
+
+proc load_timing {} {
+  read_sdc $::flow_sdc
+  source $::platform/setRC.tcl
+  set_dont_use $::dont_use
+}
+
+proc open_stage {name} {
+  load_libraries
+  read_db $::build/$name.odb
+  load_timing
+}
+
+proc save_stage {name} {
+  write_db $::build/$name.odb
+  write_def $::build/$name.def
+  write_verilog $::build/$name.v
+}
+
+proc block {} { ord::get_db_block }
+
+proc microns {dbu} { expr {double($dbu) / [[block] getDbUnitsPerMicron]} }
+proc dbu {microns} { expr {round($microns * [[block] getDbUnitsPerMicron])} }
+
+proc snap {value step} { expr {floor($value / $step + 1e-6) * $step} }
+
+# instances of a master, ordered by name
+proc instances_of {master} {
+  set found {}
+  foreach inst [[block] getInsts] {
+    if {[[$inst getMaster] getName] eq $master} {
+      lappend found [list [$inst getName] $inst]
+    }
+  }
+  lmap pair [lsort -dictionary -index 0 $found] { lindex $pair 1 }
+}
+
+proc lane_of {inst} {
+  if {![regexp {lane[^0-9.]*?\[?([0-9]+)} [$inst getName] -> lane]} {
+    error "no lane index in [$inst getName]"
+  }
+  return $lane
+}
+
+proc report_cell_mix {file} {
+  set counts [dict create]
+  set total 0
+  foreach inst [[block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] in {CORE_WELLTAP ENDCAP_PRE CORE_SPACER}} continue
+    regexp {_([A-Z]+)$} [$master getName] -> flavour
+    dict incr counts $flavour
+    incr total
+  }
+  set out [open $file w]
+  puts $out [format "%-8s %8s %7s" flavour cells share]
+  dict for {flavour count} $counts {
+    puts $out [format "%-8s %8d %6.1f%%" $flavour $count [expr {100.0 * $count / $total}]]
+  }
+  puts $out [format "%-8s %8d" total $total]
+  close $out
+}
+
+proc connect_supplies {} {
+  add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+  add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+  global_connect
+}

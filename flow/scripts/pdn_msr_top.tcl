@@ -1,0 +1,33 @@
+source flow/scripts/common.tcl
+open_stage floorplan
+
+connect_supplies
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Rails and M5/M6 straps where the top's own cells stand (bay and spine),
+# M7 straps over the whole die, which carry the top's supply pins and meet
+# the slices' M6 straps.
+define_pdn_grid -name core -voltage_domains CORE -pins M7
+add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
+add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
+add_pdn_stripe -grid core -layer M5 -width $m5_width -spacing 0.072 -pitch $m5_pitch -offset 1.2
+add_pdn_stripe -grid core -layer M6 -width $m6_width -spacing 0.096 -pitch $m6_pitch -offset 1.2
+add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing 0.128 -pitch $m7_pitch -offset 2.0 -extend_to_boundary
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+# pdngen's default M6-M7 cut arrays are closer than the via spacing rule
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
+
+# The M7 straps of the die cross the slices; a grid of the slices' own would
+# draw straps off the die's pitch that meet nothing.
+define_pdn_grid -name slices -voltage_domains CORE -macro -cells $block -halo {0 0 0 0} -grid_over_boundary
+add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch {0.34 0.08}
+
+pdngen
+
+foreach net {VDD VSS} {
+  check_power_grid -net $net -floorplanning -error_file $build/reports/grid_$net.rpt
+}
+
+save_stage pdn

@@ -1,0 +1,20 @@
+source flow/scripts/common.tcl
+
+# The slice's timing views leave out the port drivers (MSR_VIEW_SDC), which
+# would otherwise add the clock port's driver to every arc. The memories
+# have a typical view only, so each corner's view uses it.
+load_libraries
+read_db $build/place.odb
+read_sdc flow/constraints/${top}_func.sdc
+source $platform/setRC.tcl
+estimate_parasitics -placement
+
+set views $::env(BLOCK_VIEWS)
+file mkdir $views
+write_timing_model -library_name ${top}_$corner $views/${top}_$corner.lib
+if {$corner eq "SS"} {
+  write_abstract_lef -bloat_occupied_layers $views/$top.lef
+}
+
+# the top's chains continue the slice's
+file copy -force $build/reports/scan_chains.txt $views/scan_chains.txt

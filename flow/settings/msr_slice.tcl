@@ -1,0 +1,35 @@
+set top msr_slice
+set flow_sdc flow/constraints/msr_slice_flow.sdc
+
+# floorplan
+set utilisation 0.62
+set aspect_ratio 0.906
+set core_margin 1.08
+set macro_halo 2.0
+set macro_channel 12.0
+set merge_gap 12.0
+set tag_margin 8.0
+set spine_edge top
+set pin_layer M5
+set pin_side_layer M4
+set clock_port clk
+
+# routing
+set min_layer M2
+set max_layer M6
+
+# power grid
+set rail_width 0.018
+set m5_width 0.12
+set m5_pitch 10.8
+set m6_width 0.288
+set m6_pitch 10.8
+
+# scan
+set scan_chains 2
+set scan_in_port scan_in
+set scan_out_port scan_out
+set scan_enable_port scan_en
+
+# placement
+set place_density 0.70
