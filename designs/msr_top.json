@@ -19,6 +19,7 @@
     "rtl/msr_top_skid.sv",
     "rtl/msr_top_credit.sv",
     "rtl/msr_top_queue.sv",
+    "rtl/msr_top_port_queue.sv",
     "rtl/msr_top_merge.sv",
     "rtl/msr_bay.sv",
     "rtl/msr_hdr_xbar.sv",

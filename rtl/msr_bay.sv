@@ -22,7 +22,8 @@ module msr_bay (
   logic [2:0]           slice;
   logic [7:0]           target;
   logic [RESERVE_W-1:0] reserved;
-  logic [RESERVE_W-1:0] reserved_next;
+  logic [RESERVE_W-1:0] accepted;
+  logic [RESERVE_W-1:0] left;
   logic                 accept;
   logic                 leave;
   logic                 allow;
@@ -38,22 +39,19 @@ module msr_bay (
   assign accept = hdr_valid & hdr_ready;
   assign leave = plc_valid & plc_ready;
 
-  always_comb begin
-    reserved_next = reserved;
-    if (accept & ~leave) begin
-      reserved_next = reserved + 1'b1;
-    end else if (leave & ~accept) begin
-      reserved_next = reserved - 1'b1;
+  // Accepts and leaves are counted apart, so each late strobe steps one counter of its
+  // own, and the reservations are their difference, known early in the cycle.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      accepted <= '0;
+      left <= '0;
+    end else begin
+      accepted <= accepted + RESERVE_W'(accept);
+      left <= left + RESERVE_W'(leave);
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      reserved <= '0;
-    end else begin
-      reserved <= reserved_next;
-    end
-  end
+  assign reserved = accepted - left;
 
   // room for one more after this cycle, with accept and leave kept at the end
   assign below_last = (reserved < RESERVE_W'(msr_pkg::PORT_QUEUE_DEPTH - 1));
@@ -78,7 +76,7 @@ module msr_bay (
   );
 
   // placement queue, its head is the output register
-  msr_top_queue #(
+  msr_top_port_queue #(
     .WIDTH (msr_pkg::PLC_W),
     .DEPTH (msr_pkg::PORT_QUEUE_DEPTH)
   ) u_queue (
@@ -87,7 +85,7 @@ module msr_bay (
     .scan_en    (scan_en),
     .push       (record_push),
     .push_data  (record_data),
-    .pop        (leave),
+    .ready      (plc_ready),
     .head_valid (plc_valid),
     .head_data  (plc_data)
   );

@@ -113,9 +113,10 @@ module msr_cpl (
     assign chain_data[c] = out_data;
   end
 
-  // the last chain stage is the output register
+  // The last chain stage is the output register. Its skid takes the bare ready,
+  // which it ignores while empty, so ready reaches only the output select.
   assign cpl_valid = chain_valid[3];
   assign cpl_data = chain_data[3];
-  assign chain_pop[3] = cpl_valid & cpl_ready;
+  assign chain_pop[3] = cpl_ready;
 
 endmodule

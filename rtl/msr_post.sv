@@ -12,7 +12,6 @@ module msr_post (
 );
 
   logic [2:0]                 slice;
-  logic [7:0]                 target;
   logic                       head_valid;
   logic [msr_pkg::POST_W-1:0] head_data;
   logic [7:0]                 head_target;
@@ -21,12 +20,9 @@ module msr_post (
   logic [7:0]                 spend;
   logic                       bus_clk;
 
-  assign slice = 3'(msr_pkg::msg_hash(post_data[msr_pkg::POST_CONN_LSB +: msr_pkg::CONN_W], post_data[msr_pkg::POST_MSG_LSB +: msr_pkg::MSG_W]));
-  assign target = 8'b1 << slice;
-
   // posting input buffer
   msr_top_skid #(
-    .WIDTH (msr_pkg::POST_W + 8)
+    .WIDTH (msr_pkg::POST_W)
   ) u_skid (
     .clk       (clk),
     .rst_n     (rst_n),
@@ -34,11 +30,15 @@ module msr_post (
     .allow     (enable),
     .in_valid  (post_valid),
     .in_ready  (post_ready),
-    .in_data   ({target, post_data}),
+    .in_data   (post_data),
     .out_valid (head_valid),
-    .out_data  ({head_target, head_data}),
+    .out_data  (head_data),
     .out_pop   (send)
   );
+
+  // slice of the head, worked out behind the buffer to keep the hash off the input pins
+  assign slice = 3'(msr_pkg::msg_hash(head_data[msr_pkg::POST_CONN_LSB +: msr_pkg::CONN_W], head_data[msr_pkg::POST_MSG_LSB +: msr_pkg::MSG_W]));
+  assign head_target = 8'b1 << slice;
 
   // the head waits for a credit of its own slice
   assign send = head_valid & |(head_target & has_credit);

@@ -24,16 +24,67 @@ module msr_slice #(
 
   localparam int STAMP_W = $clog2(SLICE_QUEUE_DEPTH + 1);
 
+  // boundary registers
+  // The reset is registered here too, so the logic behind it resets one cycle after the pin.
+  // The boundary and output flops take the pin reset to keep the ports' reset timing.
+  logic core_rst_n;
+  logic hdr_in_valid;
+  logic post_in_valid;
+  logic [SLICE_HDR_W-1:0] hdr_in_data;
+  logic [POST_W-1:0] post_in_data;
+  logic hdr_in_clk;
+  logic post_in_clk;
+
+  always_ff @(posedge clk) begin
+    core_rst_n <= rst_n;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      hdr_in_valid <= 1'b0;
+      post_in_valid <= 1'b0;
+    end else begin
+      hdr_in_valid <= hdr_valid;
+      post_in_valid <= post_valid;
+    end
+  end
+
+  msr_icg u_hdr_in_gate (
+    .clk         (clk),
+    .enable      (hdr_valid),
+    .test_enable (scan_en),
+    .gated_clk   (hdr_in_clk)
+  );
+
+  always_ff @(posedge hdr_in_clk) begin
+    hdr_in_data <= hdr_data;
+  end
+
+  msr_icg u_post_in_gate (
+    .clk         (clk),
+    .enable      (post_valid),
+    .test_enable (scan_en),
+    .gated_clk   (post_in_clk)
+  );
+
+  always_ff @(posedge post_in_clk) begin
+    post_in_data <= post_data;
+  end
+
   logic hdr_pop;
   logic post_pop;
+  logic hdr_queued;
+  logic post_queued;
   logic hdr_head_valid;
   logic post_head_valid;
+  logic [SLICE_HDR_W-1:0] hdr_queue_head;
+  logic [POST_W-1:0] post_queue_head;
   logic [SLICE_HDR_W-1:0] hdr_head;
   logic [POST_W-1:0] post_head;
-  logic [LANES-1:0][STAMP_W-1:0] hdr_stamp;
-  logic [LANES-1:0][STAMP_W-1:0] post_stamp;
+  logic [LANES-1:0][STAMP_W-1:0] hdr_queue_stamp;
+  logic [LANES-1:0][STAMP_W-1:0] post_queue_stamp;
 
-  // lane of each arrival and of each queue head
+  // lane of each arrival and of each head
   logic hdr_in_lane;
   logic post_in_lane;
   logic hdr_lane;
@@ -46,8 +97,8 @@ module msr_slice #(
     assign post_lane = 1'b0;
   end else begin : g_steer_two
     // H[3]
-    assign hdr_in_lane = 1'(msg_hash(hdr_data[HDR_CONN_LSB +: CONN_W], hdr_data[HDR_MSG_LSB +: MSG_W]) >> 3);
-    assign post_in_lane = 1'(msg_hash(post_data[POST_CONN_LSB +: CONN_W], post_data[POST_MSG_LSB +: MSG_W]) >> 3);
+    assign hdr_in_lane = 1'(msg_hash(hdr_in_data[HDR_CONN_LSB +: CONN_W], hdr_in_data[HDR_MSG_LSB +: MSG_W]) >> 3);
+    assign post_in_lane = 1'(msg_hash(post_in_data[POST_CONN_LSB +: CONN_W], post_in_data[POST_MSG_LSB +: MSG_W]) >> 3);
     assign hdr_lane = 1'(msg_hash(hdr_head[HDR_CONN_LSB +: CONN_W], hdr_head[HDR_MSG_LSB +: MSG_W]) >> 3);
     assign post_lane = 1'(msg_hash(post_head[POST_CONN_LSB +: CONN_W], post_head[POST_MSG_LSB +: MSG_W]) >> 3);
   end
@@ -73,12 +124,14 @@ module msr_slice #(
 
     logic hdr_beside;
     logic post_beside;
+    logic hdr_bypass_clear;
+    logic post_bypass_clear;
 
-    assign hdr_beside = hdr_valid & (hdr_in_lane == 1'(lane));
-    assign post_beside = post_valid & (post_in_lane == 1'(lane));
+    assign hdr_beside = hdr_in_valid & (hdr_in_lane == 1'(lane));
+    assign post_beside = post_in_valid & (post_in_lane == 1'(lane));
 
     always_ff @(posedge clk) begin
-      if (!rst_n) begin
+      if (!core_rst_n) begin
         hdr_arrived[lane] <= '0;
         post_arrived[lane] <= '0;
         hdr_left[lane] <= '0;
@@ -94,8 +147,13 @@ module msr_slice #(
     // a posting of the same cycle counts as older than the header
     assign hdr_push_stamp[lane] = post_arrived[lane] + STAMP_W'(post_beside);
 
-    assign hdr_clear_in[lane] = hdr_stamp[lane] == post_left[lane];
-    assign post_clear_in[lane] = post_stamp[lane] == hdr_left[lane];
+    // An arrival that finds its queue empty goes on from the boundary register. Its stamp is
+    // the count above, and as arrived - left never exceeds six the sum cannot wrap onto left.
+    assign hdr_bypass_clear = (post_arrived[lane] == post_left[lane]) & !post_beside;
+    assign post_bypass_clear = hdr_arrived[lane] == hdr_left[lane];
+
+    assign hdr_clear_in[lane] = hdr_queued ? hdr_queue_stamp[lane] == post_left[lane] : hdr_bypass_clear;
+    assign post_clear_in[lane] = post_queued ? post_queue_stamp[lane] == hdr_left[lane] : post_bypass_clear;
 
   end
 
@@ -107,32 +165,40 @@ module msr_slice #(
     assign post_clear = post_clear_in[post_lane];
   end
 
-  // input queues
+  // input queues behind the boundary registers
+  // The boundary register is a pipeline stage that always empties into the lane or the queue,
+  // so the queue alone holds the 6 credits' worth. A push and pop into an empty queue pass
+  // the boundary register straight on.
   msr_slice_queue #(
     .WIDTH (LANES * STAMP_W + SLICE_HDR_W)
   ) u_hdr_queue (
     .clk        (clk),
-    .rst_n      (rst_n),
+    .rst_n      (core_rst_n),
     .scan_en    (scan_en),
-    .push       (hdr_valid),
-    .push_data  ({hdr_push_stamp, hdr_data}),
+    .push       (hdr_in_valid),
+    .push_data  ({hdr_push_stamp, hdr_in_data}),
     .pop        (hdr_pop),
-    .head_valid (hdr_head_valid),
-    .head_data  ({hdr_stamp, hdr_head})
+    .head_valid (hdr_queued),
+    .head_data  ({hdr_queue_stamp, hdr_queue_head})
   );
 
   msr_slice_queue #(
     .WIDTH (LANES * STAMP_W + POST_W)
   ) u_post_queue (
     .clk        (clk),
-    .rst_n      (rst_n),
+    .rst_n      (core_rst_n),
     .scan_en    (scan_en),
-    .push       (post_valid),
-    .push_data  ({hdr_arrived, post_data}),
+    .push       (post_in_valid),
+    .push_data  ({hdr_arrived, post_in_data}),
     .pop        (post_pop),
-    .head_valid (post_head_valid),
-    .head_data  ({post_stamp, post_head})
+    .head_valid (post_queued),
+    .head_data  ({post_queue_stamp, post_queue_head})
   );
+
+  assign hdr_head_valid = hdr_queued | hdr_in_valid;
+  assign post_head_valid = post_queued | post_in_valid;
+  assign hdr_head = hdr_queued ? hdr_queue_head : hdr_in_data;
+  assign post_head = post_queued ? post_queue_head : post_in_data;
 
   // dispatch and lanes
   logic [LANES-1:0] post_first;
@@ -161,7 +227,7 @@ module msr_slice #(
       .ONE_LANE (LANES == 1)
     ) u_lane (
       .clk            (clk),
-      .rst_n          (rst_n),
+      .rst_n          (core_rst_n),
       .scan_en        (scan_en),
       .op_valid       (op_valid[lane]),
       .op_is_post     (post_first[lane]),
@@ -201,7 +267,8 @@ module msr_slice #(
     .WIDTH (SLICE_PLC_W)
   ) u_plc_output (
     .clk        (clk),
-    .rst_n      (rst_n),
+    .rst_n      (core_rst_n),
+    .out_rst_n  (rst_n),
     .scan_en    (scan_en),
     .lane_valid (lane_plc_valid),
     .lane_data  (lane_plc_data),
@@ -216,7 +283,8 @@ module msr_slice #(
     .WIDTH (CPL_W)
   ) u_cpl_output (
     .clk        (clk),
-    .rst_n      (rst_n),
+    .rst_n      (core_rst_n),
+    .out_rst_n  (rst_n),
     .scan_en    (scan_en),
     .lane_valid (lane_cpl_valid),
     .lane_data  (lane_cpl_data),

@@ -4,6 +4,7 @@ module msr_slice_output #(
 ) (
   input  logic                        clk,
   input  logic                        rst_n,
+  input  logic                        out_rst_n,
   input  logic                        scan_en,
   input  logic [LANES-1:0]            lane_valid,
   input  logic [LANES-1:0][WIDTH-1:0] lane_data,
@@ -56,7 +57,7 @@ module msr_slice_output #(
 
   // output register
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!out_rst_n) begin
       out_valid <= 1'b0;
     end else begin
       out_valid <= send;

@@ -387,8 +387,16 @@ module msr_top (
     assign plc_miss[p] = plc_data[p][msr_pkg::PLC_MISS];
   end
 
-  assign cpl_leave = cpl_valid & cpl_ready;
-  assign cpl_code = cpl_data[1:0];
+  // The completion port is at the east edge and the counters at the ring node in the
+  // north-west, so completions are counted one cycle late from a register at the port.
+  always_ff @(posedge clk) begin
+    if (!column_rst_n[3]) begin
+      cpl_leave <= 1'b0;
+    end else begin
+      cpl_leave <= cpl_valid & cpl_ready;
+    end
+    cpl_code <= cpl_data[1:0];
+  end
 
   // ring node and control register
   msr_ring u_ring (

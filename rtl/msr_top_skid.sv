@@ -17,15 +17,14 @@ module msr_top_skid #(
   logic [WIDTH-1:0] spare_data;
   logic             push;
   logic             head_free;
-  logic             head_load;
   logic             spare_load;
   logic             head_valid_next;
   logic             spare_valid_next;
   logic             spare_clk;
+  logic             head_clk;
 
   assign push = in_valid & in_ready;
   assign head_free = ~out_valid | out_pop;
-  assign head_load = head_free & (spare_valid | push);
   assign spare_load = push & (~head_free | spare_valid);
 
   assign head_valid_next = ~head_free | spare_valid | push;
@@ -44,11 +43,17 @@ module msr_top_skid #(
     end
   end
 
-  // head on the plain clock, because its load comes late
-  always_ff @(posedge clk) begin
-    if (head_load) begin
-      out_data <= spare_valid ? spare_data : in_data;
-    end
+  // The head loads whenever it is popped or empty, so the late pop reaches it only
+  // through the clock gate. An empty head has an empty spare, so the choice needs no pop.
+  msr_icg u_head_gate (
+    .clk         (clk),
+    .enable      (head_free),
+    .test_enable (scan_en),
+    .gated_clk   (head_clk)
+  );
+
+  always_ff @(posedge head_clk) begin
+    out_data <= spare_valid ? spare_data : in_data;
   end
 
   // The spare is empty whenever in_ready is high, so it may take the input in

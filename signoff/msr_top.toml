@@ -50,3 +50,12 @@ scheme = "reset"
 from = ["ring_rst_n"]
 modes = ["func"]
 reason = "asynchronous ring reset pin, synchronised in ring_clk"
+
+# scan ports in functional mode, where the chains are idle
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.0]
+output_ns = [0.0, 0.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0

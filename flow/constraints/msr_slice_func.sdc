@@ -25,18 +25,12 @@ if {![info exists ::env(MSR_VIEW_SDC)]} {
 }
 set_load 5 [all_outputs]
 
-# Spine budget. The top's bay register (X1) launches at the edge and reaches
-# a slice pin through the spine, at most about 550 um of repeated M6/M7 wire.
-# At SS that wire costs about 0.5 ps/um under the 5% late derate (275 ps),
-# and the bay flop's clock-to-output about 55 ps, so 340 ps are taken before
-# the slice pin and 280 ps are left inside it after 20 ps of uncertainty.
-# Outputs mirror this: the spine and the bay queue's setup (about 25 ps)
-# take 300 ps after the slice pin.
+# spine budget: at the top's placement X2 reaches the far column's pins at 458 ps (78 ps clock-to-output, 380 ps of repeated wire), and Y1 is that wire plus about 70 ps of bay queue select and setup, so inputs take 460 ps outside the slice and outputs 450 ps
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
-set_input_delay {*}$outside -max 340 $data_inputs
+set_input_delay {*}$outside -max 460 $data_inputs
 set_input_delay {*}$outside -min 0 $data_inputs
-set_output_delay {*}$outside -max 300 [all_outputs]
+set_output_delay {*}$outside -max 450 [all_outputs]
 set_output_delay {*}$outside -min 0 [all_outputs]
 
 # the chains carry no data while scan_en is low, so paths from scan_in and to

@@ -15,14 +15,11 @@ set_max_transition -clock_path 60 [all_clocks]
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
-# drivers and loads of the budgeted interfaces; clocks, resets and scan
-# ports have none in this mode
-set budgeted_inputs [get_ports {hdr*_valid hdr*_data[*] plc*_ready post_valid post_data[*] cpl_ready
-  spray_req_valid spray_req_data[*] spray_gnt_ready spray_weight[*] ring_in_valid ring_in_data[*]}]
-set budgeted_outputs [get_ports {hdr*_ready plc*_valid plc*_data[*] post_ready cpl_valid cpl_data[*]
-  spray_req_ready spray_gnt_valid spray_gnt_data[*] ring_out_valid ring_out_data[*] ring_out_live}]
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y $budgeted_inputs
-set_load 5 $budgeted_outputs
+# drivers and loads, clocks and scan ports included
+if {![info exists ::env(MSR_VIEW_SDC)]} {
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+}
+set_load 5 [all_outputs]
 
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
@@ -56,19 +53,22 @@ set_input_delay {*}$ring -min 0 [get_ports {ring_in_valid ring_in_data[*]}]
 set_output_delay {*}$ring -max 1600 [get_ports {ring_out_valid ring_out_data[*] ring_out_live}]
 set_output_delay {*}$ring -min 0 [get_ports {ring_out_valid ring_out_data[*] ring_out_live}]
 
-# Scan ports carry nothing while scan_en is low, so their budget here is
-# nominal and leaves the whole period inside. Chains 0 to 15 shift on clk,
-# chain 16 on ring_clk.
+# Scan ports carry nothing while scan_en is low, so they take no time
+# outside the block here. Chains 0 to 15 shift on clk, chain 16 on ring_clk.
 set core_scan_in [get_ports scan_en]
 set core_scan_out {}
 for {set chain 0} {$chain < 16} {incr chain} {
   lappend core_scan_in [get_ports "scan_in\[$chain\]"]
   lappend core_scan_out [get_ports "scan_out\[$chain\]"]
 }
-set_input_delay {*}$core 0 $core_scan_in
-set_output_delay {*}$core 0 $core_scan_out
-set_input_delay {*}$ring 0 [get_ports {scan_in[16]}]
-set_output_delay {*}$ring 0 [get_ports {scan_out[16]}]
+set_input_delay {*}$core -max 0 $core_scan_in
+set_input_delay {*}$core -min 0 $core_scan_in
+set_output_delay {*}$core -max 0 $core_scan_out
+set_output_delay {*}$core -min 0 $core_scan_out
+set_input_delay {*}$ring -max 0 [get_ports {scan_in[16]}]
+set_input_delay {*}$ring -min 0 [get_ports {scan_in[16]}]
+set_output_delay {*}$ring -max 0 [get_ports {scan_out[16]}]
+set_output_delay {*}$ring -min 0 [get_ports {scan_out[16]}]
 
 # The resets are asynchronous and enter through synchronisers: bound the
 # wire to the first stage to one core period and drop the hold check.
