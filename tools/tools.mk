@@ -45,3 +45,8 @@ EQUIV_LEVEL_NETLIST ?= $(FLOW_BUILD_ROOT)/msr_slice/place.v
 msr_slice-eqcheck: $(FLOW_BUILD_ROOT)/msr_slice/place.odb
 	SYNTH_LIBS="$(SYNTH_LIBS)" EQUIV_THREADS=$(FLOW_THREADS) tools/eqcheck/run.sh msr_slice \
 	  $(EQUIV_LEVEL_NETLIST) $(FLOW_BUILD_ROOT)/msr_slice/synth/stages $(FLOW_BUILD_ROOT)/msr_slice/eqcheck $(MSR_RTL)
+
+# four-state reset check of the top in the simulator
+.PHONY: xcheck
+xcheck:
+	tools/poppy/xcheck.sh
