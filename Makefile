@@ -1,0 +1,74 @@
+SHELL := /bin/bash
+.DEFAULT_GOAL := help
+
+RTL_PKG := rtl/msr_pkg.sv
+RTL := $(RTL_PKG) $(sort $(filter-out $(RTL_PKG),$(wildcard rtl/*.sv)))
+SIM_MODELS := $(sort $(wildcard tb/macros/*.sv) $(wildcard tb/cells/*.sv))
+BUILD := build
+SIGNOFF_JOBS ?= 4
+
+include tools/tools.mk
+include flow/flow.mk
+-include model/model.mk
+
+.PHONY: help
+help:
+	@echo "make ci          what CI runs: lint, benches, sign-off groups, flow to placement, own checks"
+	@echo "make lint        Verilator lint of the RTL"
+	@echo "make bench       slice and top benches in Verilator, every run"
+	@echo "make test-lanes1 slice bench at LANES = 1"
+	@echo "make flow-place  synthesis, floorplan, power grid, scan and placement at both levels"
+	@echo "make model       Murphi models of the message protocol and the lane pipeline"
+	@echo "make signoff     the sign-off command at both levels"
+
+# lint
+.PHONY: lint
+lint:
+	verilator --lint-only -Wall -Wno-fatal --top-module msr_top $(RTL) $(SIM_MODELS) 2>&1 | tee $(BUILD)/lint.log | grep -E '^%(Error|Warning)' | head -50; \
+	  ! grep -q '^%Error' $(BUILD)/lint.log
+
+# benches in Verilator, as the sign-off command runs them
+SLICE_RTL := $(shell python3 -c "import json;print(' '.join(json.load(open('designs/msr_slice.json'))['files']))")
+TOP_RTL := $(shell python3 -c "import json;print(' '.join(json.load(open('designs/msr_top.json'))['files']))")
+SLICE_RUNS := $(shell python3 -c "import json;print(' '.join(r.replace(' ',',') for r in json.load(open('designs/msr_slice.json'))['bench']['plusargs']))")
+TOP_RUNS := $(shell python3 -c "import json;print(' '.join(r.replace(' ',',') for r in json.load(open('designs/msr_top.json'))['bench']['plusargs']))")
+VERILATOR_BENCH := verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Itb -j 4
+
+# $(call bench,TOP,RTL,BENCH FILE,RUNS,FOLDER)
+define bench
+	rm -rf $5 && mkdir -p $5
+	$(VERILATOR_BENCH) --top-module $1 --Mdir $5/obj $2 $(SIM_MODELS) $3 -o $1 > $5/build.log 2>&1 || (tail -20 $5/build.log; exit 1)
+	fails=0; for run in $4; do \
+	  args=$$(echo $$run | tr ',' ' '); \
+	  timeout 120 $5/obj/$1 $$args +period_ns=0.64 > $5/$$run.log 2>&1; \
+	  last=$$(grep -v "^- " $5/$$run.log | tail -1); \
+	  if [ "$$last" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" $5/$$run.log; then echo "pass $1 $$run"; \
+	  else echo "FAIL $1 $$run: $$last"; fails=1; fi; \
+	done; exit $$fails
+endef
+
+.PHONY: bench bench-slice bench-top test-lanes1
+bench: bench-slice bench-top
+bench-slice:
+	$(call bench,msr_slice_tb,$(SLICE_RTL),tb/msr_slice_tb.sv,$(SLICE_RUNS),$(BUILD)/bench/msr_slice)
+bench-top:
+	$(call bench,msr_top_tb,$(TOP_RTL),tb/msr_top_tb.sv,$(TOP_RUNS),$(BUILD)/bench/msr_top)
+
+# the slice with one lane; the sign-off bench may not set parameters
+test-lanes1:
+	$(call bench,msr_slice_lanes1_tb,$(SLICE_RTL),tb/msr_slice_lanes1_tb.sv,+test=lanes1 +test=alias +test=random$(comma)+seed=3,$(BUILD)/bench/msr_slice_lanes1)
+
+comma := ,
+
+# sign-off command
+.PHONY: signoff signoff-msr_slice signoff-msr_top
+signoff: signoff-msr_slice signoff-msr_top
+signoff-msr_slice:
+	signoff run signoff/msr_slice.toml -j $(SIGNOFF_JOBS)
+signoff-msr_top:
+	signoff run signoff/msr_top.toml -j $(SIGNOFF_JOBS)
+
+# what CI runs
+.PHONY: ci
+ci:
+	scripts/ci.sh
