@@ -355,8 +355,10 @@ from this rule, and the benches test each one.
        leave in operation order
 
 A message id may be posted again, with the same connection id, only after
-every copy of every packet of its previous use has been delivered on a header
-input, or with a memory key that differs from the previous use's. Otherwise a
+every copy of every packet of every earlier posting of it, accepted or
+rejected, has been delivered on a header input, or with a memory key that
+differs from the key of each such earlier posting whose packets can still
+arrive. Otherwise a
 late copy of an old packet is processed against the new message. The block
 cannot detect this, and the benches' posting drivers obey the rule.
 
