@@ -20,7 +20,6 @@ module msr_bay (
   localparam int RESERVE_W = $clog2(msr_pkg::PORT_QUEUE_DEPTH + 1);
 
   logic [2:0]           slice;
-  logic [7:0]           target;
   logic [RESERVE_W-1:0] reserved;
   logic [RESERVE_W-1:0] accepted;
   logic [RESERVE_W-1:0] left;
@@ -30,10 +29,6 @@ module msr_bay (
   logic                 below_last;
   logic                 at_last;
   logic                 at_full;
-
-  // slice of the header, worked out on the way in
-  assign slice = 3'(msr_pkg::msg_hash(hdr_data[msr_pkg::HDR_CONN_LSB +: msr_pkg::CONN_W], hdr_data[msr_pkg::HDR_MSG_LSB +: msr_pkg::MSG_W]));
-  assign target = 8'b1 << slice;
 
   // placement queue reservations
   assign accept = hdr_valid & hdr_ready;
@@ -61,7 +56,7 @@ module msr_bay (
 
   // header input buffer
   msr_top_skid #(
-    .WIDTH (msr_pkg::HDR_W + 8)
+    .WIDTH (msr_pkg::HDR_W)
   ) u_skid (
     .clk       (clk),
     .rst_n     (rst_n),
@@ -69,11 +64,16 @@ module msr_bay (
     .allow     (allow),
     .in_valid  (hdr_valid),
     .in_ready  (hdr_ready),
-    .in_data   ({target, hdr_data}),
+    .in_data   (hdr_data),
     .out_valid (head_valid),
-    .out_data  ({head_target, head_data}),
+    .out_data  (head_data),
     .out_pop   (head_pop)
   );
+
+  // The slice is worked out behind the input buffer, because the hash does not fit
+  // in the input budget of the header pins. The crossbar's X1 cycle takes it.
+  assign slice = 3'(msr_pkg::msg_hash(head_data[msr_pkg::HDR_CONN_LSB +: msr_pkg::CONN_W], head_data[msr_pkg::HDR_MSG_LSB +: msr_pkg::MSG_W]));
+  assign head_target = 8'b1 << slice;
 
   // placement queue, its head is the output register
   msr_top_port_queue #(

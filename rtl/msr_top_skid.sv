@@ -17,18 +17,22 @@ module msr_top_skid #(
   logic [WIDTH-1:0] spare_data;
   logic             push;
   logic             head_free;
-  logic             spare_load;
-  logic             head_valid_next;
-  logic             spare_valid_next;
+  logic             head_valid_if_pop;
+  logic             head_valid_if_hold;
+  logic             spare_valid_if_pop;
+  logic             spare_valid_if_hold;
   logic             spare_clk;
   logic             head_clk;
 
   assign push = in_valid & in_ready;
   assign head_free = ~out_valid | out_pop;
-  assign spare_load = push & (~head_free | spare_valid);
 
-  assign head_valid_next = ~head_free | spare_valid | push;
-  assign spare_valid_next = (spare_valid & ~head_free) | spare_load;
+  // The pop comes late from the arbiters, so each control register has its value
+  // for either pop worked out ahead, and the pop only picks one.
+  assign head_valid_if_pop = spare_valid | push;
+  assign head_valid_if_hold = out_valid | spare_valid | push;
+  assign spare_valid_if_pop = spare_valid & push;
+  assign spare_valid_if_hold = (spare_valid & out_valid) | (push & (out_valid | spare_valid));
 
   // control
   always_ff @(posedge clk) begin
@@ -37,9 +41,9 @@ module msr_top_skid #(
       spare_valid <= 1'b0;
       in_ready <= 1'b0;
     end else begin
-      out_valid <= head_valid_next;
-      spare_valid <= spare_valid_next;
-      in_ready <= allow & ~spare_valid_next;
+      out_valid <= out_pop ? head_valid_if_pop : head_valid_if_hold;
+      spare_valid <= out_pop ? spare_valid_if_pop : spare_valid_if_hold;
+      in_ready <= allow & ~(out_pop ? spare_valid_if_pop : spare_valid_if_hold);
     end
   end
 

@@ -1,5 +1,7 @@
-# Chain 2s + c runs through chain c of slice s and then through a share of
-# the top's clk flops; chain 16 holds the ring_clk flops.
+# Chain 2s + c leaves chain c of slice s at its scan_out pin and ends at the
+# top's scan_out port of the same index, on the north edge above the bay; it
+# first takes the top's flops around that slice pin, then a strip of the rest
+# from south to north. Chain 16 holds the ring_clk flops.
 set core_flops {}
 set ring_flops {}
 foreach inst [scan_flops] {
@@ -15,9 +17,9 @@ foreach inst [scan_flops] {
 }
 
 set slice_chains [expr {$scan_chains - 1}]
-set pieces [cut_into [serpentine $core_flops $scan_band] $slice_chains]
+set total [llength $core_flops]
 
-# which slice pin each chain enters, from the top's scan_in nets
+# which slice pin each chain leaves, from the top's scan_in nets
 set source {}
 foreach inst [instances_of $block] {
   foreach c {0 1} {
@@ -27,23 +29,93 @@ foreach inst [instances_of $block] {
   }
 }
 
-# each chain takes the unclaimed piece that starts nearest its slice
-proc distance {inst pin} {
+proc place_of {inst} {
   lassign [$inst getLocation] x y
-  set box [$pin getBBox]
-  expr {abs($x - [$box xCenter]) + abs($y - [$box yCenter])}
+  list [microns $x] [microns $y]
 }
-set free {}
-for {set i 0} {$i < [llength $pieces]} {incr i} {
-  lappend free $i
-}
-set chains {}
+
+# flops near a slice pin go to its chain, nearest first, up to a share of
+# the chain
+set starts {}
+set lengths {}
+set local {}
 for {set chain 0} {$chain < $slice_chains} {incr chain} {
-  set pin [dict get $source $chain]
-  set best [lindex [lsort -integer -index 1 [lmap i $free { list $i [distance [lindex $pieces $i 0] $pin] }]] 0 0]
-  set free [lsearch -all -inline -not -exact $free $best]
-  set piece [fix_chain_end [lindex $pieces $best]]
-  stitch $piece [$pin getNet] "$scan_out_port\[$chain\]"
+  set box [[dict get $source $chain] getBBox]
+  lappend starts [list [microns [$box xCenter]] [microns [$box yCenter]]]
+  lappend lengths [expr {($total * ($chain + 1)) / $slice_chains - ($total * $chain) / $slice_chains}]
+  dict set local $chain {}
+}
+set nearest {}
+foreach inst $core_flops {
+  lassign [place_of $inst] x y
+  set best -1
+  set best_distance 0
+  for {set chain 0} {$chain < $slice_chains} {incr chain} {
+    lassign [lindex $starts $chain] start_x start_y
+    set distance [expr {abs($x - $start_x) + abs($y - $start_y)}]
+    if {$best < 0 || $distance < $best_distance} {
+      set best $chain
+      set best_distance $distance
+    }
+  }
+  lappend nearest [list $best_distance $best $inst]
+}
+set pool {}
+foreach entry [lsort -real -index 0 $nearest] {
+  lassign $entry distance chain inst
+  if {$distance <= $scan_local_reach
+      && [llength [dict get $local $chain]] < $scan_local_share * [lindex $lengths $chain]} {
+    dict lappend local $chain $inst
+  } else {
+    lappend pool $inst
+  }
+}
+
+# bands across the sweep, alternating in direction
+proc sweep {insts band axis descending} {
+  set keyed {}
+  foreach inst $insts {
+    lassign [place_of $inst] x y
+    if {$axis eq "x"} {
+      set row [expr {int($x / $band)}]
+      set along $y
+    } else {
+      set row [expr {int($y / $band)}]
+      set along $x
+    }
+    if {$descending} { set row [expr {-$row}] }
+    if {$row % 2} { set along [expr {-$along}] }
+    lappend keyed [list $row $along $inst]
+  }
+  lmap entry [lsort -integer -index 0 [lsort -real -index 1 $keyed]] { lindex $entry 2 }
+}
+
+# The rest is cut into strips by x. Chains that leave their local flops
+# furthest east take the eastern strips; each strip runs south to north.
+set ends {}
+for {set chain 0} {$chain < $slice_chains} {incr chain} {
+  set flops [sweep [dict get $local $chain] $scan_band x 1]
+  dict set local $chain $flops
+  set end_x [lindex $starts $chain 0]
+  if {[llength $flops]} {
+    set end_x [lindex [place_of [lindex $flops end]] 0]
+  }
+  lappend ends [list $chain $end_x]
+}
+set pool [lmap entry [lsort -real -index 0 [lmap inst $pool { list [lindex [place_of $inst] 0] $inst }]] { lindex $entry 1 }]
+set chains {}
+set strips {}
+set taken 0
+foreach entry [lsort -real -decreasing -index 1 $ends] {
+  set chain [lindex $entry 0]
+  set size [expr {[lindex $lengths $chain] - [llength [dict get $local $chain]]}]
+  set high [expr {[llength $pool] - $taken}]
+  dict set strips $chain [sweep [lrange $pool [expr {$high - $size}] [expr {$high - 1}]] $scan_band y 0]
+  incr taken $size
+}
+for {set chain 0} {$chain < $slice_chains} {incr chain} {
+  set piece [fix_chain_end [concat [dict get $local $chain] [dict get $strips $chain]]]
+  stitch $piece [[dict get $source $chain] getNet] "$scan_out_port\[$chain\]"
   lappend chains $piece
 }
 set ring_chain [fix_chain_end [serpentine $ring_flops $scan_band]]

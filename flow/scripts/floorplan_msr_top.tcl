@@ -81,12 +81,22 @@ proc ports_matching {patterns} {
 }
 place_pin -pin_name clk -layer $pin_layer_vertical -location [list 3.0 0] -force_to_die_boundary
 place_pin -pin_name rst_n -layer $pin_layer_horizontal -location [list 0 3.0] -force_to_die_boundary
-set west_ports [ports_matching {hdr[0-3]_* plc[0-3]_*}]
-set south_ports [ports_matching {hdr[4-7]_* plc[4-7]_*}]
+# Each header and placement port has a stretch of its edge to itself, so
+# that its registers can be kept beside its pins.
+set west_slot [expr {($die_height - 2 * $edge_margin) / 4}]
+set south_slot [expr {($bay - 6.0) / 4}]
+for {set port 0} {$port < 4} {incr port} {
+  set low [expr {$edge_margin + $port * $west_slot}]
+  set_io_pin_constraint -pin_names [ports_matching [list hdr${port}_* plc${port}_*]] \
+    -region [format "left:%.1f-%.1f" $low [expr {$low + $west_slot}]]
+}
+for {set port 4} {$port < 8} {incr port} {
+  set low [expr {6.0 + ($port - 4) * $south_slot}]
+  set_io_pin_constraint -pin_names [ports_matching [list hdr${port}_* plc${port}_*]] \
+    -region [format "bottom:%.1f-%.1f" $low [expr {$low + $south_slot}]]
+}
 set east_ports [ports_matching {post_* cpl_*}]
 set north_ports [ports_matching {spray_* ring_* scan_*}]
-set_io_pin_constraint -pin_names $west_ports -region left:*
-set_io_pin_constraint -pin_names $south_ports -region [format "bottom:%.1f-%.1f" 6.0 $bay]
 set_io_pin_constraint -pin_names $east_ports -region right:*
 set_io_pin_constraint -pin_names $north_ports -region [format "top:%.1f-%.1f" 2.0 $bay]
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -corner_avoidance 2
