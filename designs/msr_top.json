@@ -79,7 +79,8 @@
   "macros": [
     "fakeram7_64x28",
     "fakeram7_128x64",
-    "fakeregfile_128x64"
+    "fakeregfile_128x64",
+    "msr_slice"
   ],
   "platform": "asap7",
   "flow": {
