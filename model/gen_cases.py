@@ -17,9 +17,9 @@ SLICE = 0
 QUEUE_DEPTH = 6
 
 # pacing assumed for the credit check: the slice serves one operation at a
-# time, a posting for four cycles (tag write plus the wait behind headers of
-# its set), and a credit comes back two cycles after its item is taken
-POSTING_CYCLES = 4
+# time, a posting for three cycles (its tag write and the hold behind a
+# header), and a credit comes back two cycles after its item is taken
+POSTING_CYCLES = 3
 CREDIT_DELAY = 2
 
 

@@ -4,7 +4,7 @@ MODEL_BUILD := build/model
 MODEL_RUN := MODEL_BUILD=$(MODEL_BUILD) sh model/run_murphi.sh
 
 REUSE_FAILS := packet placed into the buffer of another posting
-PIPELINE_FAILS := outcome differs from the sequential outcome
+PIPELINE_FAILS := differs from the sequential
 
 .PHONY: model model-cex model-cases
 
@@ -16,6 +16,8 @@ model:
 	  REGISTERED_READ=true POSTINGS=false
 	$(MODEL_RUN) lane_pipeline_no_hold model/msr_lane_pipeline.m "$(PIPELINE_FAILS)" \
 	  POSTING_HOLD=false OPS=3
+	$(MODEL_RUN) lane_pipeline_pick_at_c model/msr_lane_pipeline.m "$(PIPELINE_FAILS)" \
+	  PICK_AT_R=false OPS=3
 
 # one thread, so that each saved trace is a shortest one
 model-cex:
@@ -25,7 +27,9 @@ model-cex:
 	  REGISTERED_READ=true POSTINGS=false
 	MODEL_THREADS=1 $(MODEL_RUN) lane_pipeline_no_hold model/msr_lane_pipeline.m "$(PIPELINE_FAILS)" \
 	  POSTING_HOLD=false OPS=3
-	for name in message_reuse_rule lane_pipeline_r9 lane_pipeline_no_hold; do \
+	MODEL_THREADS=1 $(MODEL_RUN) lane_pipeline_pick_at_c model/msr_lane_pipeline.m "$(PIPELINE_FAILS)" \
+	  PICK_AT_R=false OPS=3
+	for name in message_reuse_rule lane_pipeline_r9 lane_pipeline_no_hold lane_pipeline_pick_at_c; do \
 	  { echo "# counterexample of $$name, written by make model-cex"; \
 	    cat $(MODEL_BUILD)/$$name.cex; } > model/cex/$$name.txt; \
 	done

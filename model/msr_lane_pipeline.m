@@ -8,7 +8,10 @@ const
   -- true gives the rejected variant with a register after the bitmap read
   REGISTERED_READ: false;
 
-  -- false lets a posting enter right behind headers of its set
+  -- false picks the way of a posting at C, as the plan had
+  PICK_AT_R: true;
+
+  -- false lets a posting enter right behind a header
   POSTING_HOLD: true;
 
   -- false offers headers only, against the postings of the start state
@@ -21,6 +24,7 @@ type
   key_t: scalarset(KEYS);
   row_t: array[index_t] of boolean;
   tags_t: array[way_t] of msg_t;
+  ways_t: array[way_t] of boolean;
   count_t: 0..OPS;
   wait_t: 0..3;
 
@@ -38,6 +42,8 @@ type
     expect: result_t;
     expect_way: way_t;
     tags: tags_t;
+    match: ways_t;
+    occupied: ways_t;
     hit: boolean;
     way: way_t;
     result: result_t;
@@ -182,6 +188,31 @@ begin
   endif;
 end;
 
+procedure pick(var o: op_t; match: ways_t; occupied: ways_t);
+var
+  free_found: boolean;
+begin
+  free_found := false;
+  for w: way_t do
+    if !occupied[w] & !free_found then
+      free_found := true;
+      o.way := w;
+    endif;
+  endfor;
+
+  if exists w: way_t do match[w] endexists then
+    o.hit := false;
+    o.result := REJECT_DUPLICATE;
+    undefine o.way;
+  elsif !free_found then
+    o.hit := false;
+    o.result := REJECT_FULL;
+  else
+    o.hit := true;
+    o.result := ACCEPTED;
+  endif;
+end;
+
 procedure clock();
 var
   frees: boolean;
@@ -191,10 +222,8 @@ var
   enters: boolean;
   v: boolean;
   t: msg_t;
-  found: boolean;
-  free_found: boolean;
-  hit_way: way_t;
-  empty_way: way_t;
+  match: ways_t;
+  occupied: ways_t;
   row: row_t;
   next_w: stage_t;
   next_m: stage_t;
@@ -257,7 +286,8 @@ begin
     endalias;
   endif;
 
-  -- R: context and bitmap read, posting writes tag, valid and context
+  -- R: context and bitmap read, posting picks its way and writes tag, valid
+  -- and context
   posts := false;
   next_r := r_stage;
   if next_r.busy then
@@ -281,6 +311,17 @@ begin
             o.source := SRAM;
           endif;
         endif;
+      elsif o.kind = POSTING & PICK_AT_R then
+        for w: way_t do
+          if frees & free_way = w then
+            o.match[w] := false;
+            o.occupied[w] := false;
+          endif;
+        endfor;
+        pick(o, o.match, o.occupied);
+        undefine o.match;
+        undefine o.occupied;
+        posts := o.result = ACCEPTED;
       elsif o.kind = POSTING & o.result = ACCEPTED then
         assert !(frees & o.way = free_way) "posting on a slot that is freed";
         posts := true;
@@ -292,8 +333,6 @@ begin
   next_c := c_stage;
   if next_c.busy then
     alias o: next_c.op do
-      found := false;
-      free_found := false;
       for w: way_t do
         v := valid[w] & !(frees & free_way = w);
         if !isundefined(o.tags[w]) then
@@ -301,44 +340,38 @@ begin
         else
           undefine t;
         endif;
-        if posts & r_stage.op.way = w then
+        if posts & next_r.op.way = w then
           v := true;
-          t := r_stage.op.m;
+          t := next_r.op.m;
         endif;
+        occupied[w] := v;
         if v then
-          if t = o.m then
-            found := true;
-            hit_way := w;
-          endif;
-        elsif !free_found then
-          free_found := true;
-          empty_way := w;
+          match[w] := t = o.m;
+        else
+          match[w] := false;
         endif;
       endfor;
       undefine o.tags;
 
       if o.kind = HEADER then
-        o.hit := found;
-        if found then
-          o.way := hit_way;
+        o.hit := exists w: way_t do match[w] endexists;
+        if o.hit then
+          for w: way_t do
+            if match[w] then
+              o.way := w;
+            endif;
+          endfor;
           if REGISTERED_READ then
             o.rdata := bitmap[o.way];
           endif;
         else
           o.result := MISS;
         endif;
+      elsif PICK_AT_R then
+        o.match := match;
+        o.occupied := occupied;
       else
-        if found then
-          o.hit := false;
-          o.result := REJECT_DUPLICATE;
-        elsif !free_found then
-          o.hit := false;
-          o.result := REJECT_FULL;
-        else
-          o.hit := true;
-          o.way := empty_way;
-          o.result := ACCEPTED;
-        endif;
+        pick(o, match, occupied);
       endif;
     endalias;
   endif;
@@ -361,10 +394,10 @@ begin
     undefine bitmap[free_way];
   endif;
   if posts then
-    tag[r_stage.op.way] := r_stage.op.m;
-    valid[r_stage.op.way] := true;
-    ctx[r_stage.op.way].key := r_stage.op.key;
-    ctx[r_stage.op.way].last := r_stage.op.index;
+    tag[next_r.op.way] := next_r.op.m;
+    valid[next_r.op.way] := true;
+    ctx[next_r.op.way].key := next_r.op.key;
+    ctx[next_r.op.way].last := next_r.op.index;
   endif;
 
   -- edge: W-stage register
@@ -385,14 +418,12 @@ begin
   c_stage := next_t;
 
   -- entry waits while the tag write of a posting is due, and a posting
-  -- waits until no header of its set is at C or R when it reaches C,
-  -- because that header's free is only known at W
+  -- never enters right behind a header, whose free would come too late for
+  -- the posting's pick at R
   enters := head.busy & !(r_stage.busy & r_stage.op.kind = POSTING);
-  if POSTING_HOLD & head.busy & head.op.kind = POSTING then
-    if (c_stage.busy & c_stage.op.kind = HEADER)
-       | (r_stage.busy & r_stage.op.kind = HEADER) then
-      enters := false;
-    endif;
+  if POSTING_HOLD & head.busy & head.op.kind = POSTING
+     & c_stage.busy & c_stage.op.kind = HEADER then
+    enters := false;
   endif;
   if enters then
     t_stage := head;

@@ -25,8 +25,9 @@ for setting in "$@"; do
   fi
 done
 
-rumur --quiet --deadlock-detection stuck --threads "$threads" \
-  --output "$out/$name.c" "$out/$name.m"
+# run from the build folder, so that traces name the model and not the folder
+(cd "$out" && rumur --quiet --deadlock-detection stuck --threads "$threads" \
+  --output "$name.c" "$name.m")
 cc -O2 -mcx16 -o "$out/$name" "$out/$name.c" -lpthread
 
 start=$(date +%s)
