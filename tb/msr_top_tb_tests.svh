@@ -1,0 +1,721 @@
+  function automatic void bench_init();
+    rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    hdr_valid = '0;
+    plc_ready = '1;
+    post_valid = 1'b0;
+    post_data = '0;
+    cpl_ready = 1'b1;
+    spray_req_valid = 1'b0;
+    spray_req_data = '0;
+    spray_gnt_ready = 1'b1;
+    spray_weight = {8{8'hff}};
+    ring_in_valid = 1'b0;
+    ring_in_data = '0;
+    scan_en = 1'b0;
+    scan_in = '0;
+    for (int p = 0; p < port_count; p++) begin
+      hdr_data[p] = '0;
+      plc_ready_pct[p] = 100;
+      hdr_gap[p] = 0;
+      outstanding[p] = 0;
+      idle_age[p] = 0;
+      hdr_accepted[p] = 0;
+      grants[p] = 0;
+      spray_credit[p] = '0;
+    end
+    cpl_ready_pct = 100;
+    gnt_ready_pct = 100;
+    post_gap = 0;
+    spray_gap = 0;
+    spray_hold = 1'b0;
+    spray_background = 1'b0;
+    spray_rate = 50;
+    post_seq = 0;
+    last_post_at = -1000;
+    cpl_open = 0;
+    spray_prev = 7;
+    ring_ctrl = 4'hf;
+    ctrl_force(4'hf);
+    /*verilator unroll_disable*/
+    for (int c = 0; c < 5; c++) counts[c] = '0;
+    counts_clear(0.0);
+    cycle = 0;
+    ring_cycle = 0;
+    core_fell_at = 0.0;
+    core_rose_at = 0.0;
+    ring_fell_at = 0.0;
+    ring_rose_at = 0.0;
+    core_reset_first_seen = FOREVER_NS;
+    frozen_set = '0;
+    rate_lane = -1;
+    ring_idle_pct = 20;
+    handle_counter = '0;
+    tag_counter = 28'(rand64());
+    key_counter = 24'(rand64());
+    watchdog_ns = 0.0;
+  endfunction
+
+  // a time half way between core clock edges, which the ring clock never hits at 0.64 ns
+  task automatic at_safe_time();
+    @(posedge clk);
+    #(period_ns / 4.0);
+  endtask
+
+  task automatic power_up();
+    ring_clocks(6);
+    at_safe_time();
+    ring_rst_n = 1'b1;
+    clocks(4);
+    at_safe_time();
+    rst_n = 1'b1;
+    while (ring_high_age < 10 || core_high_age < 12) @(posedge clk);
+  endtask
+
+  task automatic core_reset(int n);
+    at_safe_time();
+    rst_n = 1'b0;
+    #(n * period_ns);
+    rst_n = 1'b1;
+  endtask
+
+  task automatic ring_reset(int n);
+    at_safe_time();
+    ring_rst_n = 1'b0;
+    #(n * 4.0);
+    ring_rst_n = 1'b1;
+  endtask
+
+  function automatic bit core_quiet();
+    for (int p = 0; p < port_count; p++)
+      if (hdr_q[p].size() != 0 || outstanding[p] != 0 || hdr_valid[p]) return 1'b0;
+    if (post_q.size() != 0 || post_valid) return 1'b0;
+    if (spray_q.size() != 0 || spray_req_valid || gnt_exp.size() != 0) return 1'b0;
+    return cpl_open == 0;
+  endfunction
+
+  task automatic wait_quiet(int limit, string what);
+    int n;
+    n = 0;
+    while (!core_quiet()) begin
+      n++;
+      if (n > limit) begin
+        fail($sformatf("%s: traffic still in the block after %0d cycles (outstanding %0d %0d %0d %0d %0d %0d %0d %0d, completions %0d, postings %0d)",
+                       what, limit, outstanding[0], outstanding[1], outstanding[2], outstanding[3], outstanding[4],
+                       outstanding[5], outstanding[6], outstanding[7], cpl_open, post_q.size()));
+        return;
+      end
+      @(posedge clk);
+    end
+    clocks(4);
+  endtask
+
+  task automatic gen_drain(int limit, string what);
+    int n;
+    bit busy;
+    gen_new = 1'b0;
+    n = 0;
+    forever begin
+      busy = 1'b0;
+      for (int p = 0; p < port_count; p++) if (gen_active[p].size() != 0) busy = 1'b1;
+      if (!busy && core_quiet()) break;
+      n++;
+      if (n > limit) begin
+        fail($sformatf("%s: generated messages did not complete in %0d cycles", what, limit));
+        return;
+      end
+      @(posedge clk);
+    end
+    gen_on = 1'b0;
+    clocks(4);
+  endtask
+
+  task automatic ring_drain();
+    int n;
+    n = 0;
+    while (ring_q.size() != 0 || ring_in_valid) begin
+      n++;
+      if (n > 1000) begin
+        fail("ring frames not taken");
+        return;
+      end
+      @(posedge ring_clk);
+    end
+    ring_clocks(3);
+  endtask
+
+  task automatic ring_write_ctrl(logic [3:0] value);
+    ring_send(ring_frame(1, 0, below(256), 1, {28'(rand64()), value}));
+    ring_drain();
+  endtask
+
+  task automatic wait_ctrl_settled();
+    real latest;
+    latest = 0.0;
+    /*verilator unroll_disable*/
+    for (int b = 0; b < 4; b++) if (ctrl_t[b] > latest) latest = ctrl_t[b];
+    if (latest >= FOREVER_NS) begin
+      fail("CTRL write never answered");
+      return;
+    end
+    while ($realtime < latest) @(posedge clk);
+    clocks(2);
+  endtask
+
+  task automatic ring_read_all();
+    ring_send(ring_frame(0, 0, below(256), 0, '0));
+    ring_send(ring_frame(0, 0, below(256), 1, '0));
+    /*verilator unroll_disable*/
+    for (int c = 0; c < 5; c++) ring_send(ring_frame(0, 0, below(256), 16'h10 + c, 32'(rand64())));
+    ring_drain();
+  endtask
+
+  function automatic logic [63:0] random_weights(int zero_pct);
+    logic [63:0] w;
+    for (int i = 0; i < port_count; i++) w[8*i +: 8] = chance(zero_pct) ? 8'd0 : 8'(1 + below(255));
+    if (w == 0) w[8*below(8) +: 8] = 8'(1 + below(255));
+    return w;
+  endfunction
+
+  function automatic void final_checks();
+    for (int p = 0; p < port_count; p++)
+      for (int l = 0; l < lane_count; l++)
+        if (pending_hdr[p][l].size() != 0)
+          fail($sformatf("port %0d lane %0d: %0d headers got no record", p, l, pending_hdr[p][l].size()));
+    for (int l = 0; l < lane_count; l++)
+      foreach (cpl_items[l][i]) begin
+        if (cpl_items[l][i].expected && !cpl_items[l][i].arrived)
+          fail($sformatf("lane %0d: %s never left cpl", l, cpl_text(cpl_items[l][i].data)));
+        if (!cpl_items[l][i].expected)
+          fail($sformatf("lane %0d: completion that no header caused: %s", l, cpl_text(cpl_items[l][i].data)));
+      end
+    if (gnt_exp.size() != 0) fail($sformatf("%0d spray grants never given", gnt_exp.size()));
+  endfunction
+
+  // runs
+
+  task automatic test_workload();
+    int ids [9];
+    int lane;
+    int permille;
+    longint span;
+    inst_t x;
+    watchdog_ns = 12000.0;
+    power_up();
+
+    // header to placement latency on the idle block, every port and slice
+    for (int s = 0; s < port_count; s++) begin
+      lane = 2 * s + (s % 2);
+      ids[s] = post_message(lane, 5, s, 8'd31, 1'b0, 1'b0, fresh_name(lane, 5));
+    end
+    wait_quiet(2000, "latency postings");
+    measure_latency = 1'b1;
+    for (int p = 0; p < port_count; p++)
+      /*verilator unroll_disable*/
+      for (int k = 0; k < 2; k++) begin
+        x = msgs[ids[(p + k) % 8]];
+        push_header(p, make_hdr(x.conn, x.msg, 8'(4 * p + k), x.key, fresh_handle()), -1);
+        wait_quiet(200, "latency header");
+      end
+    measure_latency = 1'b0;
+    $display("FIGURE placement_latency_cycles %0d", latency_max);
+    if (latency_count != 16) fail($sformatf("latency measured on %0d records, expected 16", latency_count));
+    if (latency_max > 13) fail($sformatf("placement latency %0d cycles, the limit is 13", latency_max));
+
+    // lane rate: every header input offers headers of one lane, runs of 256 of one message
+    lane = 11;
+    /*verilator unroll_disable*/
+    for (int j = 0; j < 9; j++) begin
+      ids[j] = post_message(lane, 40 + j, 0, 8'd255, 1'b1, 1'b0, fresh_name(lane, 40 + j));
+      x = msgs[ids[j]];
+      x.expected_records = 16'd256;
+      msgs[ids[j]] = x;
+    end
+    wait_quiet(3000, "rate postings");
+    rate_lane = lane;
+    rate_times = {};
+    for (int p = 0; p < port_count; p++)
+      /*verilator unroll_disable*/
+      for (int j = 0; j < 9; j++) begin
+        x = msgs[ids[j]];
+        /*verilator unroll_disable*/
+        for (int i = 0; i < 32; i++) push_header(p, make_hdr(x.conn, x.msg, 8'(32 * p + i), x.key, fresh_handle()), -1);
+      end
+    wait_quiet(8000, "rate window");
+    /*verilator unroll_disable*/
+    for (int j = 0; j < 9; j++)
+      if (msgs[ids[j]].state != FREED) fail($sformatf("rate window: message %0d did not complete", j));
+    if (rate_times.size() != 9 * 256) fail($sformatf("rate window: %0d placed records, expected 2304", rate_times.size()));
+    span = rate_times[rate_times.size() - 1] - rate_times[0] + 1;
+    permille = int'((1000 * longint'(rate_times.size())) / span);
+    $display("FIGURE lane_rate_permille %0d", permille);
+    $display("rate window: %0d placed records in %0d cycles", rate_times.size(), span);
+    if (span < 2000) fail("rate window shorter than 2000 cycles");
+    if (permille < 1000) fail($sformatf("lane rate %0d permille, required 1000", permille));
+    rate_lane = -1;
+  endtask
+
+  task automatic test_plc_hold();
+    int ids [8][5];
+    int lane;
+    int start;
+    longint taken [8];
+    inst_t x;
+    watchdog_ns = 12000.0;
+    power_up();
+    for (int p = 0; p < port_count; p++)
+      /*verilator unroll_disable*/
+      for (int m = 0; m < 5; m++) begin
+        lane = (p == 3) ? 0 : 2 * p;
+        ids[p][m] = post_message(lane, (p == 3 ? 30 : 20) + m, p, 8'd255, 1'b0, 1'b0,
+                                 fresh_name(lane, (p == 3 ? 30 : 20) + m));
+      end
+    wait_quiet(3000, "postings");
+    for (int p = 0; p < port_count; p++)
+      /*verilator unroll_disable*/
+      for (int m = 0; m < 5; m++) begin
+        x = msgs[ids[p][m]];
+        for (int i = 0; i < 256; i++) push_header(p, make_hdr(x.conn, x.msg, 8'(i), x.key, fresh_handle()), -1);
+      end
+    plc_ready_pct[3] = 0;
+    start = int'(cycle);
+    while (outstanding[3] < PORT_QUEUE_DEPTH) begin
+      if (cycle - start > 200) begin
+        fail($sformatf("port 3 took %0d headers with plc3_ready low, expected 12", outstanding[3]));
+        break;
+      end
+      @(posedge clk);
+    end
+    clocks(20);
+    for (int p = 0; p < port_count; p++) taken[p] = hdr_accepted[p];
+    hold_port = 3;
+    hold_check = 1'b1;
+    while (cycle - start < 1000) @(posedge clk);
+    hold_check = 1'b0;
+    if (outstanding[3] != PORT_QUEUE_DEPTH)
+      fail($sformatf("port 3 holds %0d headers after the hold, expected 12", outstanding[3]));
+    for (int p = 0; p < port_count; p++)
+      if (p != 3 && hdr_accepted[p] - taken[p] < 900)
+        fail($sformatf("port %0d took only %0d headers while plc3 was held", p, hdr_accepted[p] - taken[p]));
+    plc_ready_pct[3] = 100;
+    wait_quiet(6000, "after the hold");
+    for (int p = 0; p < port_count; p++)
+      /*verilator unroll_disable*/
+      for (int m = 0; m < 5; m++)
+        if (msgs[ids[p][m]].state != FREED) fail($sformatf("port %0d message %0d did not complete", p, m));
+  endtask
+
+  task automatic test_cpl_hold();
+    int set_full [2][2];
+    int lanes [2];
+    int start;
+    watchdog_ns = 20000.0;
+    power_up();
+    lanes[0] = 4;
+    lanes[1] = 13;
+    gen_setup(0, 15);
+    gen_lanes = {4, 13};
+    gen_small_set_pct = 50;
+    gen_post_pct = 30;
+    /*verilator unroll_disable*/
+    for (int i = 0; i < 2; i++) begin
+      set_full[i][0] = post_message(lanes[i], 7, 1, 8'd255, 1'b0, 1'b1, fresh_name(lanes[i], 7));
+      set_full[i][1] = post_message(lanes[i], 7, 2, 8'd255, 1'b0, 1'b1, fresh_name(lanes[i], 7));
+    end
+    clocks(300);
+    cpl_ready_pct = 0;
+    start = int'(cycle);
+    while (cycle - start < 300) begin
+      /*verilator unroll_disable*/
+      for (int i = 0; i < 2; i++) begin
+        if (cycle % 12 == 0 && set_open(lanes[i], 7) && set_count[lanes[i]][7] == 2) post_reject_full(lanes[i], 7);
+        if (cycle % 29 == 0 && set_open(lanes[i], 7) && msgs[set_full[i][cycle % 2]].state != FREED)
+          post_duplicate(set_full[i][cycle % 2]);
+      end
+      @(posedge clk);
+    end
+    cpl_ready_pct = 100;
+    clocks(500);
+    gen_drain(30000, "cpl_hold");
+    if (gen_full_rejects < 20) fail($sformatf("only %0d postings to full sets", gen_full_rejects));
+  endtask
+
+  task automatic test_spray();
+    int start;
+    logic [63:0] w;
+    int left;
+    watchdog_ns = 12000.0;
+    power_up();
+
+    // port 5 loses its weight at cycle 100
+    start = int'(cycle);
+    for (int i = 0; i < 400; i++) spray_q.push_back(32'(rand64()));
+    while (cycle - start < 100) @(posedge clk);
+    w = {8{8'hff}};
+    w[47:40] = 8'd0;
+    spray_weight <= w;
+    @(posedge clk);
+    for (int p = 0; p < port_count; p++) grants[p] = 0;
+    wait_quiet(2000, "spray weights 255");
+    if (grants[5] != 0) fail($sformatf("port 5 got %0d grants with weight 0", grants[5]));
+
+    // unequal weights under back-pressure
+    spray_weight <= {8'd40, 8'd0, 8'd13, 8'd8, 8'd5, 8'd3, 8'd2, 8'd1};
+    clocks(2);
+    for (int p = 0; p < port_count; p++) grants[p] = 0;
+    gnt_ready_pct = 70;
+    for (int i = 0; i < 1500; i++) spray_q.push_back(32'(rand64()));
+    wait_quiet(6000, "unequal weights");
+    $display("spray grants %0d %0d %0d %0d %0d %0d %0d %0d", grants[0], grants[1], grants[2], grants[3], grants[4],
+             grants[5], grants[6], grants[7]);
+
+    // weights that change while requests flow
+    spray_gap = 20;
+    for (int i = 0; i < 800; i++) spray_q.push_back(32'(rand64()));
+    /*verilator unroll_disable*/
+    for (int r = 0; r < 12; r++) begin
+      spray_weight <= random_weights(30);
+      clocks(30 + below(40));
+    end
+    wait_quiet(4000, "changing weights");
+    spray_gap = 0;
+
+    // every weight zero: ready falls, an offered request waits
+    spray_hold = 1'b1;
+    clocks(2);
+    wait_quiet(200, "before zero weights");
+    spray_weight <= '0;
+    clocks(4);
+    spray_q.push_back(32'h5a5a_0001);
+    spray_hold = 1'b0;
+    clocks(60);
+    if (spray_q.size() != 1 || !spray_req_valid) fail("spray request taken while every weight is zero");
+    spray_weight <= 64'h0000_0700_0000_0000;
+    wait_quiet(100, "weights back");
+
+    // CTRL bit 2 clear stops the requests
+    gnt_ready_pct = 100;
+    spray_weight <= random_weights(20);
+    for (int i = 0; i < 200; i++) spray_q.push_back(32'(rand64()));
+    clocks(20);
+    ring_write_ctrl(4'hb);
+    wait_ctrl_settled();
+    left = spray_q.size();
+    clocks(150);
+    if (spray_q.size() != left) fail("spray requests taken with CTRL bit 2 clear");
+    if (left == 0) fail("no spray request left to offer with CTRL bit 2 clear");
+    ring_write_ctrl(4'hf);
+    wait_quiet(2000, "spray enabled again");
+  endtask
+
+  task automatic test_ring();
+    int answers;
+    int forwards;
+    longint taken [8];
+    longint posts;
+    logic [63:0] f;
+    watchdog_ns = 30000.0;
+    power_up();
+
+    // back to back requests to the node, frames for other nodes, responses
+    answers = ring_answers;
+    forwards = ring_forwards;
+    ring_send(ring_frame(0, 0, 8'h11, 16'h0000, 32'h0));
+    ring_send(ring_frame(1, 0, 8'h12, 16'h0001, 32'hffff_fff7));
+    ring_send(ring_frame(0, 0, 8'h13, 16'h0001, 32'h0));
+    ring_send(ring_frame(0, 0, 8'h14, 16'h0002, 32'h0));
+    ring_send(ring_frame(1, 0, 8'h15, 16'h0000, 32'h1234_5678));
+    ring_send(ring_frame(0, 0, 8'h16, 16'h0000, 32'h0));
+    ring_send(ring_frame(1, 0, 8'h17, 16'h0011, 32'h0000_0055));
+    ring_send(ring_frame(0, 0, 8'h18, 16'h0015, 32'h0));
+    ring_send(ring_frame(0, 0, 8'h19, 16'h8001, 32'h0));
+    ring_send(ring_frame(1, 0, 8'h1a, 16'h0001, 32'h0000_000f));
+    ring_send(ring_frame(0, 0, 8'h1b, 16'h0001, 32'h0));
+    /*verilator unroll_disable*/
+    for (int c = 0; c < 5; c++) ring_send(ring_frame(0, 0, 8'h20 + c, 16'h0010 + c, 32'h0));
+    /*verilator unroll_disable*/
+    for (int hop = 1; hop < 16; hop++) ring_send(ring_frame(hop % 2, hop, 8'h30 + hop, below(65536), 32'(rand64())));
+    for (int i = 0; i < port_count; i++) begin
+      f = rand64();
+      f[1] = 1'b1;
+      ring_send(f);
+    end
+    ring_drain();
+    if (ring_answers - answers != 16) fail($sformatf("node answered %0d of 16 requests", ring_answers - answers));
+    if (ring_forwards - forwards != 23) fail($sformatf("node sent on %0d of 23 frames", ring_forwards - forwards));
+
+    // counter reads under traffic
+    gen_setup(0, 15);
+    for (int p = 0; p < port_count; p++) begin
+      plc_ready_pct[p] = 70 + below(31);
+      hdr_gap[p] = below(30);
+    end
+    cpl_ready_pct = 80;
+    spray_background = 1'b1;
+    ring_background = 1'b1;
+    ring_idle_pct = 10;
+    clocks(3000);
+
+    // CTRL enables, one at a time, under traffic
+    ring_background = 1'b0;
+    ring_drain();
+    ring_write_ctrl(4'he);
+    wait_ctrl_settled();
+    for (int p = 0; p < port_count; p++) taken[p] = hdr_accepted[p];
+    clocks(300);
+    for (int p = 0; p < port_count; p++)
+      if (hdr_accepted[p] != taken[p]) fail($sformatf("hdr%0d took headers with CTRL bit 0 clear", p));
+    ring_write_ctrl(4'hf);
+    wait_ctrl_settled();
+    ring_write_ctrl(4'hd);
+    wait_ctrl_settled();
+    posts = post_seq;
+    clocks(300);
+    if (post_seq != posts) fail("postings taken with CTRL bit 1 clear");
+    ring_write_ctrl(4'hf);
+    wait_ctrl_settled();
+
+    // counters stopped: counted outputs must not move the snapshots
+    gen_on = 1'b0;
+    spray_background = 1'b0;
+    wait_quiet(4000, "before counters off");
+    ring_write_ctrl(4'h7);
+    wait_ctrl_settled();
+    gen_on = 1'b1;
+    spray_background = 1'b1;
+    ring_background = 1'b1;
+    clocks(1200);
+    gen_on = 1'b0;
+    spray_background = 1'b0;
+    wait_quiet(4000, "before counters on");
+    ring_background = 1'b0;
+    ring_drain();
+    ring_write_ctrl(4'hf);
+    wait_ctrl_settled();
+    gen_on = 1'b1;
+    spray_background = 1'b1;
+    ring_background = 1'b1;
+    clocks(1000);
+    spray_background = 1'b0;
+    gen_drain(30000, "ring");
+    ring_background = 1'b0;
+    ring_drain();
+    ring_read_all();
+    if (counter_reads_checked < 200) fail($sformatf("only %0d counter reads checked", counter_reads_checked));
+    $display("ring: %0d answers, %0d frames sent on, %0d counter reads checked, %0d not judged", ring_answers,
+             ring_forwards, counter_reads_checked, counter_reads_skipped);
+  endtask
+
+  task automatic test_ring_core_reset();
+    int in_reset;
+    int checked;
+    watchdog_ns = 20000.0;
+    power_up();
+    gen_setup(0, 15);
+    spray_background = 1'b1;
+    ring_background = 1'b1;
+    clocks(1500);
+
+    // a long core reset with the ring busy
+    in_reset = ring_core_reset_answers;
+    checked = counter_reads_checked;
+    at_safe_time();
+    rst_n = 1'b0;
+    clocks(600);
+    ring_background = 1'b0;
+    ring_drain();
+    ring_write_ctrl(4'hb);
+    ring_send(ring_frame(0, 0, 8'h40, 16'h0001, 32'h0));
+    ring_read_all();
+    ring_background = 1'b1;
+    clocks(800);
+    at_safe_time();
+    rst_n = 1'b1;
+    if (ring_core_reset_answers - in_reset < 100)
+      fail($sformatf("only %0d answers carried core_reset", ring_core_reset_answers - in_reset));
+    if (counter_reads_checked - checked < 40)
+      fail($sformatf("only %0d counter reads checked in the core reset", counter_reads_checked - checked));
+    if (frozen_set != 5'h1f) fail("no steady counter read in the core reset");
+
+    // CTRL written during the reset reaches the core after it
+    clocks(400);
+    ring_background = 1'b0;
+    ring_drain();
+    ring_write_ctrl(4'hf);
+    wait_ctrl_settled();
+    ring_background = 1'b1;
+    clocks(600);
+    spray_background = 1'b0;
+    gen_drain(20000, "after the core reset");
+    ring_background = 1'b0;
+    ring_drain();
+    ring_read_all();
+  endtask
+
+  // both resets at their minimum length restart the handshake from a known state
+  task automatic restart_both();
+    fork
+      core_reset(4);
+      begin
+        @(posedge clk);
+        #(period_ns / 4.0);
+        ring_rst_n = 1'b0;
+        #(16.0);
+        ring_rst_n = 1'b1;
+      end
+    join
+    while (ring_high_age < 10 || core_high_age < 12) @(posedge clk);
+  endtask
+
+  task automatic sweep_step(bit ring_domain, int k, real step_ns);
+    int answers;
+    logic [3:0] value;
+    inst_t x;
+    restart_both();
+    for (int p = 0; p < port_count; p++) gen_noise_header(p);
+    wait_quiet(200, "sweep headers");
+    while (ring_cycle % 4 != 0) @(posedge ring_clk);
+    value = 4'hf ^ (4'h1 << (k % 3));
+    answers = ring_answers;
+    ring_send(ring_frame(1, 0, k, 1, {28'h0, value}));
+    while (ring_answers == answers) @(posedge ring_clk);
+    #(0.21 + k * step_ns);
+    if (ring_domain) begin
+      ring_rst_n = 1'b0;
+      #(16.0);
+      ring_rst_n = 1'b1;
+    end else begin
+      rst_n = 1'b0;
+      #(4.0 * period_ns);
+      rst_n = 1'b1;
+    end
+    while (ring_high_age < 10 || core_high_age < 12) @(posedge clk);
+    ring_clocks(18);
+    ring_read_all();
+    wait_ctrl_settled();
+    for (int p = 0; p < port_count; p++) gen_noise_header(p);
+    if (ring_domain || value[0]) wait_quiet(300, "sweep headers after");
+  endtask
+
+  task automatic test_resets();
+    int id;
+    inst_t x;
+    int n;
+    watchdog_ns = 60000.0;
+    power_up();
+
+    // core reset alone in mid-traffic; offers wait through it and go in the first ready cycle
+    gen_setup(0, 15);
+    for (int p = 0; p < port_count; p++) plc_ready_pct[p] = 80;
+    spray_background = 1'b1;
+    ring_background = 1'b1;
+    clocks(600);
+    at_safe_time();
+    rst_n = 1'b0;
+    clocks(8);
+    for (int p = 0; p < port_count; p++) if (hdr_q[p].size() == 0) gen_noise_header(p);
+    if (post_q.size() == 0) void'(post_message(6, 9, 0, 8'd3, 1'b0, 1'b0, fresh_name(6, 9)));
+    spray_q.push_back(32'hc0de_0001);
+    clocks(32);
+    at_safe_time();
+    rst_n = 1'b1;
+    clocks(600);
+
+    // ring reset alone in mid-traffic; the held frame goes in the first live cycle
+    ring_reset(10);
+    clocks(600);
+    spray_background = 1'b0;
+    gen_drain(20000, "mid-traffic resets");
+    ring_background = 1'b0;
+    ring_drain();
+
+    // core reset at its minimum length still clears the slots
+    for (int p = 0; p < port_count; p++) plc_ready_pct[p] = 100;
+    id = post_message(9, 3, 0, 8'd7, 1'b0, 1'b0, fresh_name(9, 3));
+    wait_quiet(300, "posting before the short reset");
+    core_reset(4);
+    while (core_high_age < 12) @(posedge clk);
+    x = msgs[id];
+    if (x.state != FREED) fail("bench: instance not cleared by the core reset");
+    push_header(2, make_hdr(x.conn, x.msg, 8'd1, x.key, fresh_handle()), -1);
+    wait_quiet(300, "header after the short reset");
+    ring_read_all();
+
+    // ring reset at its minimum length; the core's CTRL copy returns to its reset value
+    ring_write_ctrl(4'h8);
+    wait_ctrl_settled();
+    /*verilator unroll_disable*/
+    for (int i = 0; i < 10; i++) ready_changes[i] = 0;
+    count_ready_changes = 1'b1;
+    ring_reset(4);
+    while (ring_high_age < 10) @(posedge clk);
+    wait_ctrl_settled();
+    clocks(4);
+    count_ready_changes = 1'b0;
+    /*verilator unroll_disable*/
+    for (int i = 0; i < 10; i++)
+      if (ready_changes[i] != 1) fail($sformatf("ready %0d changed %0d times after the ring reset", i, ready_changes[i]));
+    ring_read_all();
+
+    // both at their minimum length together
+    ring_write_ctrl(4'h8);
+    wait_ctrl_settled();
+    restart_both();
+    wait_ctrl_settled();
+    ring_read_all();
+    for (int p = 0; p < port_count; p++) gen_noise_header(p);
+    wait_quiet(300, "after both resets");
+
+    // each domain's reset swept over a handshake round
+    n = 0;
+    for (int k = 0; k < sweep_core; k++) begin
+      sweep_step(1'b0, k, period_ns);
+      n++;
+    end
+    for (int k = 0; k < sweep_ring; k++) begin
+      sweep_step(1'b1, k, 1.5 * period_ns);
+      n++;
+    end
+    ring_write_ctrl(4'hf);
+    wait_ctrl_settled();
+    ring_read_all();
+    for (int p = 0; p < port_count; p++) gen_noise_header(p);
+    wait_quiet(300, "after the sweep");
+    $display("resets: %0d swept resets, %0d ring answers, %0d counter reads checked", n, ring_answers,
+             counter_reads_checked);
+  endtask
+
+  task automatic test_random();
+    watchdog_ns = 40000.0;
+    power_up();
+    gen_setup(0, 15);
+    spray_background = 1'b1;
+    ring_background = 1'b1;
+    /*verilator unroll_disable*/
+    for (int phase = 0; phase < 4; phase++) begin
+      for (int p = 0; p < port_count; p++) begin
+        plc_ready_pct[p] = (phase == 2) ? 20 + below(40) : 50 + below(51);
+        hdr_gap[p] = below(40);
+      end
+      cpl_ready_pct = (phase == 2) ? 30 : 50 + below(51);
+      gnt_ready_pct = 40 + below(61);
+      post_gap = below(40);
+      spray_gap = below(60);
+      gen_small_set_pct = (phase == 1) ? 80 : 30;
+      gen_max_active = 2 + below(3);
+      /*verilator unroll_disable*/
+      for (int r = 0; r < 10; r++) begin
+        spray_weight <= random_weights(25);
+        clocks(250);
+      end
+    end
+    spray_background = 1'b0;
+    for (int p = 0; p < port_count; p++) plc_ready_pct[p] = 80;
+    cpl_ready_pct = 80;
+    gen_drain(30000, "random");
+    ring_background = 1'b0;
+    ring_drain();
+    ring_read_all();
+    $display("random: %0d messages completed, %0d postings to full sets, %0d counter reads checked", gen_done,
+             gen_full_rejects, counter_reads_checked);
+  endtask
