@@ -84,7 +84,7 @@ place_pin -pin_name rst_n -layer $pin_layer_horizontal -location [list 0 3.0] -f
 # Each header and placement port has a stretch of its edge to itself, so
 # that its registers can be kept beside its pins.
 set west_slot [expr {($die_height - 2 * $edge_margin) / 4}]
-set south_slot [expr {($bay - 6.0) / 4}]
+set south_slot [expr {($bay - 6.0 - $south_corner_channel) / 4}]
 for {set port 0} {$port < 4} {incr port} {
   set low [expr {$edge_margin + $port * $west_slot}]
   set_io_pin_constraint -pin_names [ports_matching [list hdr${port}_* plc${port}_*]] \

@@ -3,9 +3,35 @@ source flow/scripts/scan_stitch.tcl
 open_stage scan
 set_routing_layers -signal $min_layer-$max_layer -clock $min_layer-$max_layer
 
-# regions beside the pins, each as deep as its cells need
+# regions beside the pins and next to the X1 arbiters, each as deep as its
+# cells need
+proc region_members {patterns} {
+  set members {}
+  set area 0.0
+  foreach inst [[block] getInsts] {
+    set bare [string map {\\ ""} [$inst getName]]
+    foreach pattern $patterns {
+      if {[string match $pattern $bare]} {
+        lappend members $inst
+        set master [$inst getMaster]
+        set area [expr {$area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+        break
+      }
+    }
+  }
+  return [list $members $area]
+}
+
+proc make_region {name box members area} {
+  set region [odb::dbRegion_create [block] $name]
+  odb::dbBox_create $region {*}$box
+  foreach inst $members { $region addInst $inst }
+  puts [format "region %s: %d instances, %.1f um2, box %s um" $name [llength $members] $area [lmap value $box { microns $value }]]
+}
+
 if {[info exists pin_regions]} {
   set die [[block] getDieArea]
+  set margin [dbu $core_margin]
   foreach entry $pin_regions {
     lassign $entry name ports patterns
     set pins {}
@@ -14,19 +40,7 @@ if {[info exists pin_regions]} {
         if {[string match $pattern [$bterm getName]]} { lappend pins [$bterm getBBox] }
       }
     }
-    set members {}
-    set area 0.0
-    foreach inst [[block] getInsts] {
-      set bare [string map {\\ ""} [$inst getName]]
-      foreach pattern $patterns {
-        if {[string match $pattern $bare]} {
-          lappend members $inst
-          set master [$inst getMaster]
-          set area [expr {$area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
-          break
-        }
-      }
-    }
+    lassign [region_members $patterns] members area
     if {![llength $pins] || ![llength $members]} {
       error "region $name has [llength $pins] pins and [llength $members] instances"
     }
@@ -34,20 +48,38 @@ if {[info exists pin_regions]} {
     set x_high [tcl::mathfunc::max {*}[lmap box $pins { $box xMax }]]
     set y_low [tcl::mathfunc::min {*}[lmap box $pins { $box yMin }]]
     set y_high [tcl::mathfunc::max {*}[lmap box $pins { $box yMax }]]
-    set margin [dbu $core_margin]
-    if {$x_high <= [$die xMin] + $margin} {
-      set depth [dbu [expr {$area / $region_use / [microns [expr {$y_high - $y_low}]]}]]
-      set box [list [expr {[$die xMin] + $margin}] $y_low [expr {[$die xMin] + $margin + $depth}] $y_high]
+    if {$x_high <= [$die xMin] + $margin || $x_low >= [$die xMax] - $margin} {
+      set depth [dbu [expr {max($area / $region_use / [microns [expr {$y_high - $y_low}]], $region_min_depth)}]]
+      if {$x_high <= [$die xMin] + $margin} {
+        set box [list [expr {[$die xMin] + $margin}] $y_low [expr {[$die xMin] + $margin + $depth}] $y_high]
+      } else {
+        set box [list [expr {[$die xMax] - $margin - $depth}] $y_low [expr {[$die xMax] - $margin}] $y_high]
+      }
     } elseif {$y_high <= [$die yMin] + $margin} {
-      set depth [dbu [expr {$area / $region_use / [microns [expr {$x_high - $x_low}]]}]]
+      set depth [dbu [expr {max($area / $region_use / [microns [expr {$x_high - $x_low}]], $region_min_depth)}]]
       set box [list $x_low [expr {[$die yMin] + $margin}] $x_high [expr {[$die yMin] + $margin + $depth}]]
     } else {
-      error "region $name: its pins are on neither the west nor the south edge"
+      error "region $name: its pins are on neither the west, east nor south edge"
     }
-    set region [odb::dbRegion_create [block] $name]
-    odb::dbBox_create $region {*}$box
-    foreach inst $members { $region addInst $inst }
-    puts [format "region %s: %d instances, %.1f um2, box %s um" $name [llength $members] $area [lmap value $box { microns $value }]]
+    make_region $name $box $members $area
+  }
+}
+
+# Regions against the bay's east edge, that is the west edge of the first
+# block column, centred on the spine.
+if {[info exists x1_regions]} {
+  set die [[block] getDieArea]
+  set bay_east [tcl::mathfunc::min {*}[lmap inst [[block] getInsts] {
+    expr {[[$inst getMaster] isBlock] ? [[$inst getBBox] xMin] : [$die xMax]}
+  }]]
+  set middle [expr {([$die yMin] + [$die yMax]) / 2}]
+  set half [dbu [expr {$spine_height / 2}]]
+  foreach entry $x1_regions {
+    lassign $entry name patterns
+    lassign [region_members $patterns] members area
+    if {![llength $members]} { error "region $name has no instances" }
+    set depth [dbu [expr {max($area / $region_use / $spine_height, $region_min_depth)}]]
+    make_region $name [list [expr {$bay_east - $depth}] [expr {$middle - $half}] $bay_east [expr {$middle + $half}]] $members $area
   }
 }
 
@@ -55,7 +87,9 @@ if {[info exists pin_regions]} {
 global_placement -density $place_density
 source flow/scripts/chains_$level.tcl
 
-# nets into the hardened blocks, scan wires included, on the upper layers
+# Nets into the hardened blocks, scan wires included, and the long nets
+# named in the settings from ports (fast_ports) or register outputs
+# (fast_cells), on the upper layers.
 if {[info exists block_net_layers]} {
   set block_nets {}
   foreach inst [[block] getInsts] {
@@ -71,6 +105,48 @@ if {[info exists block_net_layers]} {
   puts "[llength $block_nets] nets into blocks on $block_net_layers"
 }
 
+proc fast_start_nets {} {
+  set starts {}
+  if {[info exists ::fast_ports]} {
+    foreach bterm [[block] getBTerms] {
+      foreach pattern $::fast_ports {
+        if {[string match $pattern [$bterm getName]]} {
+          lappend starts [$bterm getNet]
+          break
+        }
+      }
+    }
+  }
+  if {[info exists ::fast_cells]} {
+    foreach inst [[block] getInsts] {
+      set bare [string map {\\ ""} [$inst getName]]
+      foreach pattern $::fast_cells {
+        if {[string match $pattern $bare]} {
+          foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { lappend starts [$iterm getNet] }
+          }
+          break
+        }
+      }
+    }
+  }
+  return $starts
+}
+
+if {[info exists block_net_layers]} {
+  set fast_nets {}
+  if {[info exists fast_ports]} {
+    set fast_nets [get_nets -of_objects [get_ports $fast_ports]]
+  }
+  if {[info exists fast_cells]} {
+    lappend fast_nets {*}[get_nets -of_objects [get_pins -of_objects [get_cells $fast_cells] -filter "direction == output"]]
+  }
+  if {[llength $fast_nets]} {
+    set_net_routing -layers $block_net_layers $fast_nets
+    puts "[llength $fast_nets] long nets from ports and registers on $block_net_layers"
+  }
+}
+
 estimate_parasitics -placement
 global_placement -timing_driven -incremental -density $place_density
 estimate_parasitics -placement
@@ -80,36 +156,39 @@ repair_design
 repair_timing -setup -skip_last_gasp
 
 # Setup repair leaves small RVT repeaters on the long wires into the hardened
-# blocks and does not size them. These wires get the settings' repeater,
-# found by walking from each block pin through buffers and inverters.
+# blocks and does not size them. These wires and the long nets above get the
+# settings' repeater, found by walking from each block pin or start net
+# through buffers and inverters.
 if {[info exists spine_buffer]} {
   set seen [dict create]
   set swapped 0
+  set starts [fast_start_nets]
   foreach slice [[block] getInsts] {
     if {![[$slice getMaster] isBlock]} continue
-    foreach iterm [$slice getITerms] {
-      set front [list [$iterm getNet]]
-      while {[llength $front]} {
-        set net [lindex $front 0]
-        set front [lrange $front 1 end]
-        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] > $block_net_max_pins} continue
-        foreach other [$net getITerms] {
-          set inst [$other getInst]
-          set master [[$inst getMaster] getName]
-          if {![regexp {^(BUF|INV)x([0-9]+)} $master -> kind size] || [dict exists $seen [$inst getName]]} continue
-          dict set seen [$inst getName] 1
-          foreach pin [$inst getITerms] {
-            if {[$pin getNet] ne $net} { lappend front [$pin getNet] }
-          }
-          if {$kind eq "BUF" && $size < 6} {
-            replace_cell [get_cells [string map {\\ ""} [$inst getName]]] $spine_buffer
-            incr swapped
-          }
+    foreach iterm [$slice getITerms] { lappend starts [$iterm getNet] }
+  }
+  foreach start $starts {
+    set front [list $start]
+    while {[llength $front]} {
+      set net [lindex $front 0]
+      set front [lrange $front 1 end]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] > $block_net_max_pins} continue
+      foreach other [$net getITerms] {
+        set inst [$other getInst]
+        set master [[$inst getMaster] getName]
+        if {![regexp {^(BUF|INV)x([0-9]+)} $master -> kind size] || [dict exists $seen [$inst getName]]} continue
+        dict set seen [$inst getName] 1
+        foreach pin [$inst getITerms] {
+          if {[$pin getNet] ne $net} { lappend front [$pin getNet] }
+        }
+        if {$kind eq "BUF" && $size < 6} {
+          replace_cell [get_cells [string map {\\ ""} [$inst getName]]] $spine_buffer
+          incr swapped
         }
       }
     }
   }
-  puts "$swapped repeaters on block nets made $spine_buffer"
+  puts "$swapped repeaters on block and long nets made $spine_buffer"
   estimate_parasitics -placement
 }
 detailed_placement

@@ -42,19 +42,42 @@ set place_density 0.60
 
 # Regions by the pins: name, the ports whose pins the region faces, and the
 # instances kept in it (names without escapes). Each port's placement queue,
-# counters and input buffer control stand beside its pins, so that valid,
+# reservation counters and header ready stand beside its pins, so that valid,
 # ready and the output reach them within the port budget. A region reaches
-# into the core as far as its cells need at region_use.
+# into the core as far as its cells need at region_use, and at least
+# region_min_depth.
 set region_use 0.5
+set region_min_depth 4.0
 set pin_regions {}
 for {set port 0} {$port < 8} {incr port} {
   set bay [format {g_bay\[%d\].u_bay} $port]
   lappend pin_regions [list bay$port [list hdr${port}_* plc${port}_*] [list \
-    $bay.u_queue.* $bay.accepted* $bay.left* \
-    $bay.u_skid.in_ready* $bay.u_skid.out_valid* $bay.u_skid.spare_valid*]]
+    $bay.u_queue.* $bay.accepted* $bay.left* $bay.held* $bay.ready_*]]
 }
+# the completion leave strobe for the counters is taken at the completion pins
+lappend pin_regions [list completion [list cpl_*] [list cpl_leave* cpl_code*]]
+
+# The header buffers' heads and control stand against the bay's east edge,
+# centred on the spine, where the X1 arbiters compute their pops. The
+# region is spine_height tall and as deep as its cells need.
+set x1_regions {}
+set x1_members {}
+for {set port 0} {$port < 8} {incr port} {
+  set bay [format {g_bay\[%d\].u_bay} $port]
+  lappend x1_members $bay.head_* $bay.behind_* $bay.read_slot* $bay.write_slot* \
+    $bay.pop_seen* $bay.u_head_gate.*
+}
+lappend x1_regions [list x1 $x1_members]
+
+# The south header and placement pins stop this far short of the bay's east
+# edge, which leaves a routing channel at the corner of the first slice.
+set south_corner_channel 12.0
 
 # nets into the slices are repeated on the upper layers, with LVT buffers
 set block_net_layers M4-M7
 set block_net_max_pins 12
 set spine_buffer BUFx6f_ASAP7_75t_L
+# and so are the header inputs, which run from their pins to the buffer heads
+# by the arbiters, and the completion strobe for the counters
+set fast_ports {hdr*_valid hdr*_data*}
+set fast_cells {cpl_leave* cpl_code*}
