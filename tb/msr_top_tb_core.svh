@@ -116,8 +116,12 @@
 
   // counters as the block must count them, with their history for snapshot checks
   logic [31:0] counts [5];
-  longint hist_t [5][$];
-  logic [31:0] hist_v [5][$];
+  typedef struct packed {
+    logic [63:0] at;
+    logic [4:0][31:0] value;
+  } snapshot_t;
+
+  snapshot_t history [$];
   bit counts_valid;
 
   // the core's copy of CTRL as far as the bench can know it
@@ -371,20 +375,20 @@
       return;
     end
     if (!enabled) return;
-    for (int c = 0; c < 5; c++) begin
-      if (inc[c] == 0) continue;
-      counts[c] = counts[c] + 32'(inc[c]);
-      hist_t[c].push_back(now_ps());
-      hist_v[c].push_back(counts[c]);
-    end
+    for (int c = 0; c < 5; c++) counts[c] = counts[c] + 32'(inc[c]);
+    history_push(now_ps());
+  endfunction
+
+  function automatic void history_push(longint at);
+    snapshot_t h;
+    h.at = 64'(at);
+    for (int c = 0; c < 5; c++) h.value[c] = counts[c];
+    history.push_back(h);
   endfunction
 
   function automatic void counts_clear(real at_ns);
-    for (int c = 0; c < 5; c++) begin
-      counts[c] = '0;
-      hist_t[c].push_back(longint'(at_ns * 1000.0));
-      hist_v[c].push_back('0);
-    end
+    for (int c = 0; c < 5; c++) counts[c] = '0;
+    history_push(longint'(at_ns * 1000.0));
     counts_valid = 1'b1;
   endfunction
 
@@ -393,23 +397,28 @@
     cut = now_ps() - 400_000;
     if ((rst_n !== 1'b1 || $realtime - core_rose_at < 200.0) && longint'(core_fell_at * 1000.0) - 400_000 < cut)
       cut = longint'(core_fell_at * 1000.0) - 400_000;
-    for (int c = 0; c < 5; c++) begin
-      while (hist_t[c].size() > 2 && hist_t[c][1] < cut) begin
-        void'(hist_t[c].pop_front());
-        void'(hist_v[c].pop_front());
-      end
-    end
+    while (history.size() > 2 && longint'(history[1].at) < cut) void'(history.pop_front());
   endfunction
 
   // true when the counter held the value at some time in [from, to]
   function automatic bit hist_has(int c, logic [31:0] value, longint from_ps, longint to_ps);
     logic [31:0] at_from;
     at_from = '0;
-    foreach (hist_t[c][i]) begin
-      if (hist_t[c][i] <= from_ps) at_from = hist_v[c][i];
-      else if (hist_t[c][i] <= to_ps && hist_v[c][i] == value) return 1'b1;
+    foreach (history[i]) begin
+      if (longint'(history[i].at) <= from_ps) at_from = history[i].value[c];
+      else if (longint'(history[i].at) <= to_ps && history[i].value[c] == value) return 1'b1;
     end
     return at_from == value;
+  endfunction
+
+  // the last time, in ns, at which the counter held the value; -1 when it never did in the kept history
+  function automatic real hist_last_held(int c, logic [31:0] value);
+    real last;
+    last = -1.0;
+    foreach (history[i])
+      if (history[i].value[c] == value)
+        last = (i + 1 < history.size()) ? real'(history[i + 1].at) / 1000.0 : $realtime;
+    return last;
   endfunction
 
   // spray selector model

@@ -99,8 +99,14 @@
         ok = value == 0 || hist_has(c, value, t - window, t);
       else
         ok = hist_has(c, value, t - window, t);
-      if (!ok) fail($sformatf("counter %0d read %0d, the count was %0d; no count of the last 10 ring cycles", c, value,
-                              counts[c]));
+      if (!ok) begin
+        foreach (history[i])
+          if (longint'(history[i].at) > t - 3 * window)
+            $display("  counter %0d = %0d from %0.3f ns", c, history[i].value[c], real'(history[i].at) / 1000.0);
+        $display("  response at %0.3f ns, window from %0.3f ns", $realtime, real'(t - window) / 1000.0);
+      end
+      if (!ok) fail($sformatf("counter %0d read %0d, the count is %0d and held that value last at %0.2f ns, older than 10 ring cycles",
+                              c, value, counts[c], hist_last_held(c, value)));
     end
     counter_reads_checked++;
   endfunction

@@ -211,7 +211,6 @@
     wait_quiet(2000, "latency postings");
     measure_latency = 1'b1;
     for (int p = 0; p < port_count; p++)
-      /*verilator unroll_disable*/
       for (int k = 0; k < 2; k++) begin
         x = msgs[ids[(p + k) % 8]];
         push_header(p, make_hdr(x.conn, x.msg, 8'(4 * p + k), x.key, fresh_handle()), -1);
@@ -235,7 +234,6 @@
     rate_lane = lane;
     rate_times = {};
     for (int p = 0; p < port_count; p++)
-      /*verilator unroll_disable*/
       for (int j = 0; j < 9; j++) begin
         x = msgs[ids[j]];
         /*verilator unroll_disable*/
@@ -264,7 +262,6 @@
     watchdog_ns = 12000.0;
     power_up();
     for (int p = 0; p < port_count; p++)
-      /*verilator unroll_disable*/
       for (int m = 0; m < 5; m++) begin
         lane = (p == 3) ? 0 : 2 * p;
         ids[p][m] = post_message(lane, (p == 3 ? 30 : 20) + m, p, 8'd255, 1'b0, 1'b0,
@@ -272,7 +269,6 @@
       end
     wait_quiet(3000, "postings");
     for (int p = 0; p < port_count; p++)
-      /*verilator unroll_disable*/
       for (int m = 0; m < 5; m++) begin
         x = msgs[ids[p][m]];
         for (int i = 0; i < 256; i++) push_header(p, make_hdr(x.conn, x.msg, 8'(i), x.key, fresh_handle()), -1);
@@ -300,7 +296,6 @@
     plc_ready_pct[3] = 100;
     wait_quiet(6000, "after the hold");
     for (int p = 0; p < port_count; p++)
-      /*verilator unroll_disable*/
       for (int m = 0; m < 5; m++)
         if (msgs[ids[p][m]].state != FREED) fail($sformatf("port %0d message %0d did not complete", p, m));
   endtask

@@ -78,7 +78,7 @@
   function automatic int lane_of(logic [23:0] conn, logic [13:0] msg);
     logic [37:0] h;
     h = msg_hash(conn, msg);
-    return int'(h[3:0]);
+    return int'({h[2:0], h[3]});
   endfunction
 
   function automatic int set_of(logic [23:0] conn, logic [13:0] msg);
