@@ -121,12 +121,16 @@ Top units
    * - unit
      - structure
    * - port bay
-     - Per port, two-entry skid buffers on the header input and on the
-       placement output, so every ready is a flop, and the port's placement
-       queue of 12 entries, reserved by the header input.
+     - Per port, a three-entry header input buffer whose ready is computed
+       from its own count and sees a pop one cycle late, so that the pop from
+       the X1 arbiters never reaches the pin, and the port's placement queue
+       of 12 entries, reserved by the header input, whose head is the
+       placement output register. Every ready is a flop. The input and
+       output registers of each port are placed beside its pins, and the
+       buffer control beside the X1 arbiters at the bay's east edge.
    * - header crossbar
-     - X1 in the bay: slice hash, round robin per slice, select into a
-       per-slice register, gated by the slice's 6 credits. X2: spine transit
+     - X1 in the bay: slice hash of the buffer head, round robin per slice,
+       select into a per-slice register, gated by the slice's 6 credits. X2: spine transit
        into the slice's input register.
    * - placement crossbar
      - Y1: spine transit into a per-slice queue of 6 entries in the bay. Y2:
@@ -233,7 +237,9 @@ slice's ``rst_n`` is synchronous. Every flop is a scan flop without an
 asynchronous reset. Clock gates (``msr_icg``, test enable on ``scan_en``)
 gate the wide data registers. Each slice has two scan chains; the top has 16
 ``clk`` chains, each a slice chain followed by top flops, and one
-``ring_clk`` chain.
+``ring_clk`` chain. A top chain first takes the top flops within 150 um of its
+slice's scan output, then a strip running north, and ends beside its port on
+the north edge, so that no scan wire crosses the die.
 
 Floorplan
 ---------

@@ -1,0 +1,86 @@
+Runs
+====
+
+Each row is one run of the flow at full size. Timing is at SS with ideal
+clocks at placement. Records of the runs that decided something are beside
+this table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 12 12 12 10 10 10 10
+
+   * - run
+     - level
+     - stage
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - cell area (um2)
+   * - place-1
+     - msr_slice
+     - place
+     - +6.1
+     - 0
+     - +2.8
+     - 0
+     - not routed
+     - 3,807
+   * - place-1
+     - msr_top
+     - place
+     - -71.4
+     - -15,330
+     - -2.3
+     - 0
+     - not routed
+     - 10,660
+   * - place-2
+     - msr_slice
+     - place
+     - +24.0
+     - 0
+     - -2.5
+     - 0
+     - not routed
+     - not read
+   * - place-2
+     - msr_top
+     - place
+     - -99.6
+     - -3,854
+     - not read
+     - 0
+     - not routed
+     - not read
+   * - place-3
+     - msr_top
+     - place
+     - -91.6
+     - -3,525
+     - not read
+     - 947
+     - not routed
+     - not read
+   * - place-4
+     - msr_top
+     - place
+     - -130.4
+     - -2,071
+     - not read
+     - 0
+     - not routed
+     - not read
+   * - place-5
+     - msr_top
+     - place
+     - -82.1
+     - -2,229
+     - -2.4
+     - 0
+     - not routed
+     - not read
+
+Hold is shown before any hold repair. No run has reached clock tree or
+routing yet.
