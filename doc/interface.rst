@@ -601,8 +601,12 @@ own clock domain. All flip-flops reset synchronously.
        value within 12 ``ring_clk`` cycles after the reset ends, and each of
        its bits changes at most once in that window.
 
-Readies and ``ring_out_live`` stay low until the logic behind them is out of
-reset, and rise within 8 cycles of their clock after the reset input rises.
+A reset takes effect through its synchroniser and the reset tree, so the
+readies and valids fall within 6 cycles of the reset's clock after the reset
+input falls; a transfer taken in those cycles is lost with the rest of the
+state. Readies and ``ring_out_live`` stay low until the logic behind them is
+out of reset, and rise within 8 cycles of their clock after the reset input
+rises.
 A transfer is taken in the first cycle in which its ready is high. The two
 resets may be asserted together or in any order, except at power-up: both
 must be asserted together before either is released, because the core's CTRL
