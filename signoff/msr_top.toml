@@ -55,7 +55,28 @@ reason = "asynchronous ring reset pin, synchronised in ring_clk"
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
-input_ns = [0.0, 0.0]
-output_ns = [0.0, 0.0]
+input_ns = [0.0, 0.100]
+output_ns = [0.0, 0.100]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
+
+# clock and reset pins: the same driver as the data ports
+[[timing.port]]
+name = "clk"
+modes = ["func"]
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "ring_clk"
+modes = ["func"]
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "rst_n"
+modes = ["func"]
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "ring_rst_n"
+modes = ["func"]
+driver = "BUFx2_ASAP7_75t_R"

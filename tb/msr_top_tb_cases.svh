@@ -7,9 +7,9 @@
   } case_item_t;
 
   case_item_t case_sched [$];
-  longint case_start;
-  bit case_running;
-  int cases_run;
+  longint case_start = 0;
+  bit case_running = 0;
+  int cases_run = 0;
 
   function automatic void case_step();
     case_item_t c;
@@ -31,14 +31,21 @@
     end
   endfunction
 
+  // characters by code: some simulators read "\r" in a literal as a plain r
+  localparam byte HASH = 8'd35;
+  localparam byte NEWLINE = 8'd10;
+  localparam byte RETURN = 8'd13;
+  localparam byte SPACE = 8'd32;
+  localparam byte TAB = 8'd9;
+
   function automatic string strip_comment(string line);
     for (int i = 0; i < line.len(); i++)
-      if (line[i] == "#" || line[i] == "\n" || line[i] == "\r") return line.substr(0, i - 1);
+      if (line[i] == HASH || line[i] == NEWLINE || line[i] == RETURN) return line.substr(0, i - 1);
     return line;
   endfunction
 
   function automatic bit blank(string line);
-    for (int i = 0; i < line.len(); i++) if (line[i] != " " && line[i] != "\t") return 1'b0;
+    for (int i = 0; i < line.len(); i++) if (line[i] != SPACE && line[i] != TAB) return 1'b0;
     return 1'b1;
   endfunction
 
@@ -78,17 +85,17 @@
     case_running = 1'b1;
 
     n = 0;
-    forever begin
+    busy = 1'b1;
+    while (busy) begin
       busy = case_sched.size() != 0 || post_q.size() != 0 || case_cpl.size() < want_cpl.size();
       for (int p = 0; p < port_count; p++) if (hdr_q[p].size() != 0 || outstanding[p] != 0) busy = 1'b1;
-      if (!busy) break;
+      if (busy) @(posedge clk);
       n++;
       if (n > 5000) begin
         fail($sformatf("case %s: outputs missing after 5000 cycles (%0d of %0d completions)", name, case_cpl.size(),
                        want_cpl.size()));
         return;
       end
-      @(posedge clk);
     end
     clocks(80);
     case_running = 1'b0;
@@ -98,8 +105,8 @@
       for (int l = 0; l <= lane_count; l++) begin
         got_seq = {};
         want_seq = {};
-        foreach (case_plc[p][i]) if (case_lane(p, case_plc[p][i][95:38], items) == l) got_seq.push_back(case_plc[p][i]);
-        foreach (want_plc[p][i]) if (case_lane(p, want_plc[p][i][95:38], items) == l) want_seq.push_back(want_plc[p][i]);
+        for (int i = 0; i < case_plc[p].size(); i++) if (case_lane(p, case_plc[p][i][95:38], items) == l) got_seq.push_back(case_plc[p][i]);
+        for (int i = 0; i < want_plc[p].size(); i++) if (case_lane(p, want_plc[p][i][95:38], items) == l) want_seq.push_back(want_plc[p][i]);
         if (got_seq.size() != want_seq.size())
           fail($sformatf("case %s port %0d lane %0d: %0d records, expected %0d", name, p, l, got_seq.size(),
                          want_seq.size()));
@@ -156,10 +163,11 @@
     while ($fgets(line, fd) != 0) begin
       line_no++;
       line = strip_comment(line);
-      if (blank(line)) continue;
-      got = $sscanf(line, "%s", word);
+      word = "";
+      if (!blank(line)) got = $sscanf(line, "%s", word);
       c = '0;
-      if (word == "post") begin
+      if (word == "") begin
+      end else if (word == "post") begin
         got = $sscanf(line, "%s %d %h %h %h %h %h %h", word, at, conn, msg, index, key, cookie, base);
         if (got != 8) fail($sformatf("%s:%0d: bad post line", path, line_no));
         c.at = 32'(at);
@@ -209,10 +217,11 @@
     end
     while ($fgets(line, fd) != 0) begin
       line = strip_comment(line);
-      if (blank(line)) continue;
-      void'($sscanf(line, "%s", path));
-      if (path.substr(0, 5) != "tests/") path = {"tests/cases/", path};
-      run_case_file(path);
+      if (!blank(line)) begin
+        void'($sscanf(line, "%s", path));
+        if (path.substr(0, 5) != "tests/") path = {"tests/cases/", path};
+        run_case_file(path);
+      end
     end
     $fclose(fd);
     if (cases_run == 0) fail("no case in tests/cases/index.txt");

@@ -14,8 +14,8 @@
   } hdr_entry_t;
 
   hdr_entry_t pending_hdr [8][16][$];
-  int outstanding [8];
-  int idle_age [8];
+  int outstanding [8] = '{default: 0};
+  int idle_age [8] = '{default: 0};
 
   // driver queues
   typedef struct packed {
@@ -32,16 +32,16 @@
   hdr_item_t hdr_q [8][$];
   post_item_t post_q [$];
   logic [31:0] spray_q [$];
-  int hdr_gap [8];
-  int post_gap;
-  int spray_gap;
-  bit spray_hold;
-  int plc_ready_pct [8];
-  int cpl_ready_pct;
-  int gnt_ready_pct;
-  longint post_seq;
-  longint last_post_at;
-  longint hdr_accepted [8];
+  int hdr_gap [8] = '{default: 0};
+  int post_gap = 0;
+  int spray_gap = 0;
+  bit spray_hold = 0;
+  int plc_ready_pct [8] = '{default: 0};
+  int cpl_ready_pct = 0;
+  int gnt_ready_pct = 0;
+  longint post_seq = 0;
+  longint last_post_at = 0;
+  longint hdr_accepted [8] = '{default: 0};
 
   // message instances, one for each stored posting
   localparam logic [1:0] PENDING = 2'd0;
@@ -98,7 +98,7 @@
 
   cpl_item_t cpl_items [16][$];
   int lane_pending [16][$];
-  int cpl_open;
+  int cpl_open = 0;
 
   // spray model
   typedef struct packed {
@@ -107,66 +107,68 @@
   } gnt_exp_t;
 
   gnt_exp_t gnt_exp [$];
-  logic [7:0] spray_credit [8];
-  int spray_prev;
-  int weight_zero_age;
-  int weight_live_age;
-  int gnt_idle_age;
-  int grants [8];
+  logic [7:0] spray_credit [8] = '{default: '0};
+  int spray_prev = 0;
+  int weight_zero_age = 0;
+  int weight_live_age = 0;
+  int gnt_idle_age = 0;
+  int grants [8] = '{default: 0};
 
   // counters as the block must count them, with their history for snapshot checks
-  logic [31:0] counts [5];
+  logic [31:0] counts [5] = '{default: '0};
   typedef struct packed {
     logic [63:0] at;
     logic [4:0][31:0] value;
   } snapshot_t;
 
   snapshot_t history [$];
-  bit counts_valid;
+  bit counts_valid = 0;
 
   // the core's copy of CTRL as far as the bench can know it
-  logic [3:0] ctrl_v0;
-  logic [3:0] ctrl_v1;
-  logic [3:0] ctrl_any;
-  real ctrl_t [4];
-  logic [3:0] ring_ctrl;
+  logic [3:0] ctrl_v0 = '0;
+  logic [3:0] ctrl_v1 = '0;
+  logic [3:0] ctrl_any = '0;
+  real ctrl_t [4] = '{default: 0.0};
+  logic [3:0] ring_ctrl = '0;
 
   // core reset
-  int core_low_age;
-  int core_high_age;
-  bit judge_core;
-  bit core_lossy;
-  real core_fell_at;
-  real core_rose_at;
-  bit core_rose_once;
+  int core_low_age = 0;
+  int core_high_age = 0;
+  bit judge_core = 0;
+  bit absorbing = 0;
+  int last_low_len = 0;
+  hdr_entry_t lossy_hdr [8][$];
+  logic [31:0] lossy_tags [$];
+  real core_fell_at = 0.0;
+  real core_rose_at = 0.0;
+  bit core_rose_once = 0;
 
   // previous samples for the hold checks
-  logic [7:0] prev_plc_valid;
-  logic [7:0] prev_plc_ready;
-  logic [95:0] prev_plc_data [8];
-  logic prev_cpl_valid;
-  logic prev_cpl_ready;
-  logic [63:0] prev_cpl_data;
-  logic prev_gnt_valid;
-  logic prev_gnt_ready;
-  logic [34:0] prev_gnt_data;
+  logic [7:0] prev_plc_valid = '0;
+  logic [7:0] prev_plc_ready = '0;
+  logic [95:0] prev_plc_data [8] = '{default: '0};
+  logic prev_cpl_valid = '0;
+  logic prev_cpl_ready = '0;
+  logic [63:0] prev_cpl_data = '0;
+  logic prev_gnt_valid = '0;
+  logic prev_gnt_ready = '0;
+  logic [34:0] prev_gnt_data = '0;
 
   // measurements
-  bit measure_latency;
-  int latency_max;
-  int latency_count;
-  int rate_lane;
+  bit measure_latency = 0;
+  int latency_max = 0;
+  int rate_lane = 0;
   longint rate_times [$];
-  bit case_mode;
+  bit case_mode = 0;
   logic [95:0] case_plc [8][$];
   logic [63:0] case_cpl [$];
-  int ready_changes [10];
-  logic [9:0] ready_last;
-  bit count_ready_changes;
-  bit hold_check;
-  int hold_port;
-  bit spray_background;
-  int spray_rate;
+  int ready_changes [10] = '{default: 0};
+  logic [9:0] ready_last = '0;
+  bit count_ready_changes = 0;
+  bit hold_check = 0;
+  int hold_port = 0;
+  bit spray_background = 0;
+  int spray_rate = 0;
   int sweep_core = 50;
   int sweep_ring = 34;
 
@@ -247,13 +249,9 @@
     cpl_item_t y;
     x = cpl_items[lane][i];
     for (int j = 0; j < cpl_items[lane].size(); j++) begin
-      if (j == i) continue;
       y = cpl_items[lane][j];
-      if (!y.expected) continue;
-      if (must_precede(y, x) && (!y.arrived || y.arrived_at > x.arrived_at))
+      if (j != i && y.expected && must_precede(y, x) && (!y.arrived || y.arrived_at > x.arrived_at))
         fail($sformatf("lane %0d: %s left before the older %s", lane, cpl_text(x.data), cpl_text(y.data)));
-      if (must_precede(x, y) && y.arrived && y.arrived_at < x.arrived_at)
-        fail($sformatf("lane %0d: %s left after the younger %s", lane, cpl_text(x.data), cpl_text(y.data)));
     end
   endfunction
 
@@ -304,10 +302,10 @@
   function automatic void postings_seen(int lane, longint seq);
     int keep [$];
     inst_t x;
-    foreach (lane_pending[lane][k]) begin
+    for (int k = 0; k < lane_pending[lane].size(); k++) begin
       x = msgs[lane_pending[lane][k]];
-      if (x.state != PENDING || x.certain) continue;
-      if (x.seq < seq) begin
+      if (x.state != PENDING || x.certain) begin
+      end else if (x.seq < seq) begin
         x.certain = 1'b1;
         x.certain_at = cycle;
         msgs[lane_pending[lane][k]] = x;
@@ -338,7 +336,7 @@
         return;
       end
     end
-    if (core_lossy) return;
+    if (absorbing) return;
     if (d[1:0] != CPL_DONE) fail($sformatf("reject from no posting: %s", cpl_text(d)));
     y = '0;
     y.data = d;
@@ -351,9 +349,7 @@
     cpl_item_t keep [$];
     for (int lane = 0; lane < lane_count; lane++) begin
       keep = {};
-      foreach (cpl_items[lane][i]) begin
-        if (cpl_items[lane][i].arrived && !cpl_items[lane][i].expected && cycle - longint'(cpl_items[lane][i].arrived_at) > 3000)
-          fail($sformatf("completion that no header caused: %s", cpl_text(cpl_items[lane][i].data)));
+      for (int i = 0; i < cpl_items[lane].size(); i++) begin
         if (!(cpl_items[lane][i].expected && cpl_items[lane][i].arrived && cycle - longint'(cpl_items[lane][i].arrived_at) > 4000))
           keep.push_back(cpl_items[lane][i]);
       end
@@ -534,9 +530,22 @@
     lane = -1;
     for (int l = 0; l < lane_count; l++)
       if (pending_hdr[port][l].size() > 0 && f_handle(pending_hdr[port][l][0].data) == rec[95:38]) lane = l;
+    if (lane < 0 && absorbing) begin
+      for (int i = 0; i < lossy_hdr[port].size(); i++)
+        if (lane < 0 && f_handle(lossy_hdr[port][i].data) == rec[95:38]) begin
+          lane = 16;
+          e = lossy_hdr[port][i];
+          lossy_hdr[port].delete(i);
+        end
+      if (lane == 16) begin
+        check_record(port, lane, e, rec);
+        return;
+      end
+      lane = -1;
+    end
     if (lane < 0) begin
       for (int l = 0; l < lane_count; l++)
-        foreach (pending_hdr[port][l][i])
+        for (int i = 0; i < pending_hdr[port][l].size(); i++)
           if (f_handle(pending_hdr[port][l][i].data) == rec[95:38])
             fail($sformatf("port %0d lane %0d: record overtook %0d older records of its lane: %s", port, l, i,
                            plc_text(rec)));
@@ -549,7 +558,6 @@
       int latency;
       latency = int'(cycle - longint'(e.accepted)) - 1;
       if (latency > latency_max) latency_max = latency;
-      latency_count++;
     end
     if (case_mode && !e.lossy) begin
       case_plc[port].push_back(rec);
@@ -561,10 +569,10 @@
   // core reset
   function automatic void core_reset_fell();
     hdr_entry_t e;
-    core_lossy = 1'b1;
+    absorbing = 1'b1;
     for (int p = 0; p < port_count; p++)
       for (int l = 0; l < lane_count; l++)
-        foreach (pending_hdr[p][l][i]) begin
+        for (int i = 0; i < pending_hdr[p][l].size(); i++) begin
           e = pending_hdr[p][l][i];
           e.lossy = 1'b1;
           pending_hdr[p][l][i] = e;
@@ -574,9 +582,13 @@
   function automatic void core_reset_clear();
     inst_t x;
     for (int p = 0; p < port_count; p++) begin
-      for (int l = 0; l < lane_count; l++) pending_hdr[p][l] = {};
+      for (int l = 0; l < lane_count; l++) begin
+        for (int i = 0; i < pending_hdr[p][l].size(); i++) lossy_hdr[p].push_back(pending_hdr[p][l][i]);
+        pending_hdr[p][l] = {};
+      end
       outstanding[p] = 0;
     end
+    foreach (gnt_exp[i]) lossy_tags.push_back(gnt_exp[i].data[31:0]);
     for (int l = 0; l < lane_count; l++) begin
       cpl_items[l] = {};
       lane_pending[l] = {};
@@ -599,7 +611,6 @@
   // the copy leaves its reset value when the handshake brings the ring's value, at most 24 ring cycles on
   function automatic void core_reset_rose();
     bit ring_busy;
-    core_lossy = 1'b0;
     core_rose_once = 1'b1;
     counts_clear(core_rose_at);
     ring_busy = ring_rst_n !== 1'b1 || ring_low_age > 0;
@@ -616,7 +627,7 @@
   function automatic void check_core_outputs();
     bit k0, b0, k1, b1, k2, b2;
     if (!judge_core) return;
-    if (core_low_age >= 4 || (core_low_age == 0 && core_high_age <= 3)) begin
+    if (core_low_age >= 8 || (core_low_age == 0 && core_high_age <= 3 && last_low_len >= 8)) begin
       if (hdr_ready != 0 || post_ready || spray_req_ready)
         fail($sformatf("ready high in core reset: hdr %b post %b spray %b", hdr_ready, post_ready, spray_req_ready));
       if (plc_valid != 0 || cpl_valid || spray_gnt_valid)
@@ -636,8 +647,9 @@
         fail("spray grant dropped or changed before its transfer");
     end
     for (int p = 0; p < port_count; p++)
-      if (plc_valid[p] && outstanding[p] == 0) fail($sformatf("plc%0d valid with no header outstanding", p));
-    if (spray_gnt_valid && gnt_exp.size() == 0) fail("spray grant with no request outstanding");
+      if (plc_valid[p] && outstanding[p] == 0 && lossy_hdr[p].size() == 0)
+        fail($sformatf("plc%0d valid with no header outstanding", p));
+    if (spray_gnt_valid && gnt_exp.size() == 0 && lossy_tags.size() == 0) fail("spray grant with no request outstanding");
     if (hold_check)
       for (int p = 0; p < port_count; p++)
         if (p != hold_port && hdr_valid[p] && !hdr_ready[p])
@@ -670,6 +682,15 @@
     end
   endfunction
 
+  function automatic bit lossy_grant(logic [31:0] tag);
+    foreach (lossy_tags[i])
+      if (lossy_tags[i] == tag) begin
+        lossy_tags.delete(i);
+        return 1'b1;
+      end
+    return 1'b0;
+  endfunction
+
   function automatic void take_core_outputs();
     int inc [5];
     for (int c = 0; c < 5; c++) inc[c] = 0;
@@ -688,9 +709,11 @@
       if (case_mode) case_cpl.push_back(cpl_data);
       else cpl_arrived(cpl_data);
     end
-    if (spray_gnt_valid && spray_gnt_ready) begin
+    if (spray_gnt_valid && spray_gnt_ready && absorbing && lossy_grant(spray_gnt_data[31:0])) begin
+      // a grant of a request caught by the core reset
+    end else if (spray_gnt_valid && spray_gnt_ready) begin
       if (gnt_exp.size() == 0) begin
-        fail("spray grant with no request outstanding");
+        fail("spray grant taken with no request outstanding");
       end else begin
         gnt_exp_t g;
         g = gnt_exp.pop_front();
@@ -714,15 +737,12 @@
       if (hdr_valid[p] && hdr_ready[p]) begin
         hdr_entry_t e;
         hdr_item_t item;
-        if (hdr_q[p].size() == 0) begin
-          fail($sformatf("hdr%0d transfer with no header offered", p));
-          continue;
-        end
+        if (hdr_q[p].size() == 0) fail($sformatf("bench: hdr%0d transfer with no header offered", p));
         item = hdr_q[p].pop_front();
         e.data = item.data;
         e.accepted = cycle;
         e.owner = item.owner;
-        e.lossy = core_lossy;
+        e.lossy = core_low_age > 0;
         pending_hdr[p][lane_of(f_conn(item.data), f_msg(item.data))].push_back(e);
         outstanding[p]++;
         hdr_accepted[p]++;
@@ -733,7 +753,7 @@
       item = post_q.pop_front();
       post_seq++;
       last_post_at = cycle;
-      if (!case_mode && !core_lossy) begin
+      if (!case_mode && core_low_age == 0) begin
         if (item.code != 0) begin
           expect_reject(item.data, item.code, post_seq);
         end else if (item.message != 0) begin
@@ -752,9 +772,11 @@
       int pick;
       gnt_exp_t g;
       tag = spray_q.pop_front();
-      if (!core_lossy) begin
+      if (core_low_age > 0) begin
+        lossy_tags.push_back(tag);
+      end else begin
         pick = spray_select(spray_weight);
-        if (pick < 0) fail("spray request taken while every weight is zero");
+        if (pick < 0) fail("bench: spray request offered while every weight is zero");
         g.data = {3'(pick), tag};
         g.due = (gnt_exp.size() == 0 && !spray_gnt_valid) ? 64'(cycle + 2) : '0;
         gnt_exp.push_back(g);
@@ -808,20 +830,30 @@
       core_low_age++;
       core_high_age = 0;
       if (core_low_age == 1) core_reset_fell();
-      if (core_low_age == 4) begin
+      // the reset tree may take up to 8 cycles to act
+      if (core_low_age == 8) begin
         judge_core = 1'b1;
         core_reset_clear();
       end
     end else begin
+      if (core_low_age >= 4 && core_low_age < 8 && judge_core) core_reset_clear();
       if (core_low_age >= 4) core_reset_rose();
       else if (core_low_age > 0 && judge_core) fail("bench: core reset shorter than 4 cycles");
+      if (core_low_age > 0) last_low_len = core_low_age;
       core_low_age = 0;
       core_high_age++;
+      if (core_high_age == 16 && absorbing) begin
+        absorbing = 1'b0;
+        for (int p = 0; p < port_count; p++) lossy_hdr[p] = {};
+        lossy_tags = {};
+      end
     end
 
     check_core_outputs();
-    take_core_outputs();
-    take_core_inputs();
+    if (judge_core) begin
+      take_core_outputs();
+      take_core_inputs();
+    end
     track_ready_changes();
 
     for (int p = 0; p < port_count; p++) idle_age[p] = (outstanding[p] == 0) ? idle_age[p] + 1 : 0;

@@ -7,34 +7,31 @@
   } ring_slot_t;
 
   ring_slot_t ring_q [$];
-  bit ring_background;
-  int ring_idle_pct;
+  bit ring_background = 0;
+  int ring_idle_pct = 0;
 
-  int ring_low_age;
-  int ring_high_age;
-  bit judge_ring;
-  bit ring_live_seen;
-  real ring_fell_at;
-  real ring_rose_at;
-  bit ring_rose_once;
-  real ring_live_at;
+  bit judge_ring = 0;
+  bit ring_live_seen = 0;
+  real ring_fell_at = 0.0;
+  real ring_rose_at = 0.0;
+  bit ring_rose_once = 0;
+  real ring_live_at = 0.0;
 
   // the frame the node took at the previous edge
-  bit ring_taken;
-  bit ring_taken_sure;
-  logic [63:0] ring_taken_frame;
-  logic [3:0] ring_taken_ctrl;
+  bit ring_taken = 0;
+  bit ring_taken_sure = 0;
+  logic [63:0] ring_taken_frame = '0;
+  logic [3:0] ring_taken_ctrl = '0;
 
   // observations
-  int ring_answers;
-  int ring_forwards;
-  int ring_core_reset_answers;
-  int counter_reads_checked;
-  int counter_reads_skipped;
-  real core_reset_first_seen;
-  logic [31:0] frozen [5];
-  bit [4:0] frozen_set;
-  logic [63:0] ring_last_answer;
+  int ring_answers = 0;
+  int ring_forwards = 0;
+  int ring_core_reset_answers = 0;
+  int counter_reads_checked = 0;
+  int counter_reads_skipped = 0;
+  real core_reset_first_seen = 0.0;
+  logic [31:0] frozen [5] = '{default: '0};
+  bit [4:0] frozen_set = 0;
 
   always @(negedge ring_rst_n) ring_fell_at = $realtime;
   always @(posedge ring_rst_n) ring_rose_at = $realtime;
@@ -125,7 +122,6 @@
       fail($sformatf("ring answer %h: core_reset %0d, expected %0d", out, out[3], state));
     if (out[3]) ring_core_reset_answers++;
     ring_answers++;
-    ring_last_answer = out;
     if (f[1:0] == 2'd1) begin
       if (out[63:32] != f[63:32]) fail($sformatf("ring write answer %h does not return the write data", out));
       if (out[2] != (address != 16'h0001))
@@ -141,7 +137,7 @@
       16'h0001: data = {28'h0, ctrl_then};
       16'h0010, 16'h0011, 16'h0012, 16'h0013, 16'h0014: begin
         if (out[2]) fail($sformatf("ring counter read %h answered with error", out));
-        check_counter(int'(address) - 16'h10, out[63:32], state);
+        check_counter(int'(address) - 'h10, out[63:32], state);
         return;
       end
       default: error = 1'b1;
@@ -209,7 +205,7 @@
     int address;
     kind = below(100);
     if (kind < 45) begin
-      address = 16'h10 + below(5);
+      address = 'h10 + below(5);
       return ring_frame(0, 0, below(256), address, 32'(rand64()));
     end else if (kind < 55) begin
       return ring_frame(0, 0, below(256), below(2), 32'(rand64()));
@@ -220,7 +216,7 @@
       // rewrites the value CTRL holds, upper bits set
       return ring_frame(1, 0, below(256), 1, {28'(rand64()), ring_ctrl});
     end else if (kind < 68) begin
-      address = chance(50) ? 0 : 16'h10 + below(8);
+      address = chance(50) ? 0 : 'h10 + below(8);
       return ring_frame(1, 0, below(256), address, 32'(rand64()));
     end else if (kind < 85) begin
       return ring_frame(below(2), 1 + below(15), below(256), below(65536), 32'(rand64()));

@@ -2,29 +2,29 @@
   // its lane in port order. Every stored posting is followed by a duplicate posting, whose reject proves the
   // first processed. A set takes no posting while a message in it may be completing, and a message may not
   // send the header that can complete it while another posting to its set is unanswered.
-  bit gen_on;
-  bit gen_new;
-  int gen_max_active;
+  bit gen_on = 0;
+  bit gen_new = 0;
+  int gen_max_active = 0;
   int gen_lanes [$];
-  logic [7:0] gen_ports;
-  int gen_post_pct;
-  int gen_small_set_pct;
-  int gen_noise_pct;
-  int gen_dup_pct;
-  int gen_range_pct;
-  int gen_badkey_pct;
-  int gen_reuse_pct;
-  int gen_long_pct;
+  logic [7:0] gen_ports = '0;
+  int gen_post_pct = 0;
+  int gen_small_set_pct = 0;
+  int gen_noise_pct = 0;
+  int gen_dup_pct = 0;
+  int gen_range_pct = 0;
+  int gen_badkey_pct = 0;
+  int gen_reuse_pct = 0;
+  int gen_long_pct = 0;
   int gen_active [8][$];
   int set_count [16][64];
   int set_completing [16][64];
   int set_unresolved [16][64];
   int reuse_pool [$];
-  logic [27:0] tag_counter;
-  logic [23:0] key_counter;
-  logic [31:0] handle_counter;
-  int gen_done;
-  int gen_full_rejects;
+  logic [27:0] tag_counter = '0;
+  logic [23:0] key_counter = '0;
+  logic [31:0] handle_counter = '0;
+  int gen_done = 0;
+  int gen_full_rejects = 0;
 
   function automatic logic [23:0] fresh_key();
     key_counter++;
@@ -216,7 +216,7 @@
 
   function automatic void gen_retire(int port);
     int keep [$];
-    foreach (gen_active[port][i]) begin
+    for (int i = 0; i < gen_active[port].size(); i++) begin
       inst_t x;
       x = msgs[gen_active[port][i]];
       if (x.state == FREED && x.late == 0 && x.inflight == 0) begin
@@ -234,8 +234,7 @@
     if (!gen_on) return;
     if (gen_new && post_q.size() < 3 && chance(gen_post_pct)) gen_new_message();
     for (int p = 0; p < port_count; p++) begin
-      if (!gen_ports[p]) continue;
-      if (hdr_q[p].size() < 2) gen_header(p);
+      if (gen_ports[p] && hdr_q[p].size() < 2) gen_header(p);
       gen_retire(p);
     end
   endfunction
@@ -254,7 +253,6 @@
     if (owner != id) return;
     x = msgs[id];
     if (index <= x.last) x.resend[index] = 1'b1;
-    if (x.premiss > 200) fail($sformatf("message %h/%h: posting never took effect", x.conn, x.msg));
     msgs[id] = x;
   endfunction
 

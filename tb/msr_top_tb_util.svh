@@ -1,10 +1,12 @@
   // run state
   string test_name;
-  real watchdog_ns;
-  longint cycle;
-  longint ring_cycle;
-  int failures;
-  logic [63:0] rng_state;
+  real watchdog_ns = 0.0;
+  longint cycle = 0;
+  longint ring_cycle = 0;
+  int ring_low_age = 0;
+  int ring_high_age = 0;
+  int failures = 0;
+  logic [63:0] rng_state = '0;
 
   // loop bounds kept in variables so that the simulator does not unroll the loops around inlined calls
   int port_count = 8;

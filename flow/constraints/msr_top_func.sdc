@@ -53,21 +53,21 @@ set_input_delay {*}$ring -min 0 [get_ports {ring_in_valid ring_in_data[*]}]
 set_output_delay {*}$ring -max 1600 [get_ports {ring_out_valid ring_out_data[*] ring_out_live}]
 set_output_delay {*}$ring -min 0 [get_ports {ring_out_valid ring_out_data[*] ring_out_live}]
 
-# Scan ports carry nothing while scan_en is low, so they take no time
-# outside the block here. Chains 0 to 15 shift on clk, chain 16 on ring_clk.
+# Scan ports carry nothing while scan_en is low; the chains end beside
+# their ports, so 100 ps outside the block is ample. Chains 0 to 15 shift on clk, chain 16 on ring_clk.
 set core_scan_in [get_ports scan_en]
 set core_scan_out {}
 for {set chain 0} {$chain < 16} {incr chain} {
   lappend core_scan_in [get_ports "scan_in\[$chain\]"]
   lappend core_scan_out [get_ports "scan_out\[$chain\]"]
 }
-set_input_delay {*}$core -max 0 $core_scan_in
+set_input_delay {*}$core -max 100 $core_scan_in
 set_input_delay {*}$core -min 0 $core_scan_in
-set_output_delay {*}$core -max 0 $core_scan_out
+set_output_delay {*}$core -max 100 $core_scan_out
 set_output_delay {*}$core -min 0 $core_scan_out
-set_input_delay {*}$ring -max 0 [get_ports {scan_in[16]}]
+set_input_delay {*}$ring -max 100 [get_ports {scan_in[16]}]
 set_input_delay {*}$ring -min 0 [get_ports {scan_in[16]}]
-set_output_delay {*}$ring -max 0 [get_ports {scan_out[16]}]
+set_output_delay {*}$ring -max 100 [get_ports {scan_out[16]}]
 set_output_delay {*}$ring -min 0 [get_ports {scan_out[16]}]
 
 # The resets are asynchronous and enter through synchronisers: bound the
