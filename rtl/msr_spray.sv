@@ -38,11 +38,12 @@ module msr_spray (
   logic [34:0] grant;
   logic [34:0] skid_data;
 
-  // weights, sampled every cycle with their nonzero flags
-  always_ff @(posedge clk) begin
-    weight <= spray_weight;
+  // weights as sampled at the accepting edge: the decision of that edge
+  // reads the input itself, and the credits capture it when they reload
+  always_comb begin
     for (int p = 0; p < 8; p++) begin
-      weight_live[p] <= |spray_weight[8*p +: 8];
+      weight[p] = spray_weight[8*p +: 8];
+      weight_live[p] = |spray_weight[8*p +: 8];
     end
   end
 

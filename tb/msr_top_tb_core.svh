@@ -36,6 +36,10 @@
   int post_gap = 0;
   int spray_gap = 0;
   bit spray_hold = 0;
+  // a weight change asked for by a test, driven by drive_core() like every other input,
+  // so that the bench's model and the design see it at the same edge
+  logic [63:0] weight_pending;
+  bit weight_pending_set = 0;
   int plc_ready_pct [8] = '{default: 0};
   int cpl_ready_pct = 0;
   int gnt_ready_pct = 0;
@@ -814,6 +818,15 @@
     end
     cpl_ready <= chance(cpl_ready_pct);
     spray_gnt_ready <= chance(gnt_ready_pct);
+    if (weight_pending_set) begin
+      spray_weight <= weight_pending;
+      weight_pending_set = 1'b0;
+    end
+  endfunction
+
+  function automatic void set_weights(logic [63:0] w);
+    weight_pending = w;
+    weight_pending_set = 1'b1;
   endfunction
 
   function automatic void track_ready_changes();

@@ -333,13 +333,13 @@
     while (cycle - start < 100) @(posedge clk);
     w = {8{8'hff}};
     w[47:40] = 8'd0;
-    spray_weight <= w;
+    set_weights(w);
     @(posedge clk);
     for (int p = 0; p < port_count; p++) grants[p] = 0;
     wait_quiet(2000, "spray weights 255");
 
     // unequal weights under back-pressure
-    spray_weight <= {8'd40, 8'd0, 8'd13, 8'd8, 8'd5, 8'd3, 8'd2, 8'd1};
+    set_weights({8'd40, 8'd0, 8'd13, 8'd8, 8'd5, 8'd3, 8'd2, 8'd1});
     clocks(2);
     for (int p = 0; p < port_count; p++) grants[p] = 0;
     gnt_ready_pct = 70;
@@ -353,7 +353,7 @@
     for (int i = 0; i < 800; i++) spray_q.push_back(32'(rand64()));
     /*verilator unroll_disable*/
     for (int r = 0; r < 12; r++) begin
-      spray_weight <= random_weights(30);
+      set_weights(random_weights(30));
       clocks(30 + below(40));
     end
     wait_quiet(4000, "changing weights");
@@ -363,17 +363,17 @@
     spray_hold = 1'b1;
     clocks(2);
     wait_quiet(200, "before zero weights");
-    spray_weight <= '0;
+    set_weights('0);
     clocks(4);
     spray_q.push_back(32'h5a5a_0001);
     spray_hold = 1'b0;
     clocks(60);
-    spray_weight <= 64'h0000_0700_0000_0000;
+    set_weights(64'h0000_0700_0000_0000);
     wait_quiet(100, "weights back");
 
     // CTRL bit 2 clear stops the requests
     gnt_ready_pct = 100;
-    spray_weight <= random_weights(20);
+    set_weights(random_weights(20));
     for (int i = 0; i < 200; i++) spray_q.push_back(32'(rand64()));
     clocks(20);
     ring_write_ctrl(4'hb);
@@ -674,7 +674,7 @@
       gen_max_active = 2 + below(3);
       /*verilator unroll_disable*/
       for (int r = 0; r < 10; r++) begin
-        spray_weight <= random_weights(25);
+        set_weights(random_weights(25));
         clocks(250);
       end
     end
