@@ -484,9 +484,12 @@ made from the loaded credits. The credits are zero after reset and the
 previous grant is taken as port 7.
 
 ``spray_weight`` is registered every cycle. A grant at edge N uses the
-weights sampled at edge N-1. A port whose weight is zero gets no grant from
-then on, whatever its credit. While every weight is zero, ``spray_req_ready``
-is low.
+weights sampled at edge N-1, so the request is judged by the weights present
+in the cycle in which it is accepted. A port whose weight is zero gets no grant
+from then on, whatever its credit. While every weight is zero, ``spray_req_ready``
+is low. Because the ready is registered, a request can still be accepted in the
+first cycle in which every weight is zero. It is granted port 0, every credit
+becomes zero and the previous grant is kept.
 
 Register ring
 -------------

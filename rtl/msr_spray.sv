@@ -14,17 +14,26 @@ module msr_spray (
 
   logic [7:0][7:0] weight;
   logic [7:0][7:0] credit;
-  logic [7:0][7:0] credit_base;
-  logic [7:0][7:0] credit_next;
-  logic [2:0] last_port;
+  logic [7:0][7:0] credit_now;
+  logic [7:0][7:0] pending_weight;
+  logic [7:0] pending_pick;
+  logic pending_reload;
+  logic pending;
+  logic [7:0][7:0] ahead;
+  logic [7:0] last_port;
   logic [7:0] weight_live;
+  logic [7:0] weight_many;
+  logic [7:0] weight_plenty;
   logic [7:0] credit_live;
+  logic [7:0] credit_many;
+  logic [7:0] credit_plenty;
   logic [7:0] credit_live_next;
+  logic [7:0] credit_many_next;
   logic [7:0] eligible;
-  logic [7:0] candidate;
-  logic [7:0] above_last;
-  logic [7:0] search;
-  logic [2:0] pick;
+  logic [7:0] pick_kept;
+  logic [7:0] pick_reload;
+  logic [7:0] pick;
+  logic [2:0] pick_port;
   logic reload;
   logic any_weight;
   logic accept;
@@ -38,43 +47,79 @@ module msr_spray (
   logic [34:0] grant;
   logic [34:0] skid_data;
 
-  // weights as sampled at the accepting edge: the decision of that edge
-  // reads the input itself, and the credits capture it when they reload
+  // The grant of an accepting edge uses the weights sampled at that edge, so the
+  // weight pins reach the credits in one cycle. Everything that depends on the
+  // registers alone is worked out ahead, and the weights only mask and select.
   always_comb begin
     for (int p = 0; p < 8; p++) begin
       weight[p] = spray_weight[8*p +: 8];
-      weight_live[p] = |spray_weight[8*p +: 8];
+      weight_live[p] = |weight[p];
+      weight_many[p] = |weight[p][7:1];
+      weight_plenty[p] = |weight[p][7:2] | (&weight[p][1:0]);
     end
   end
 
   assign any_weight = |spray_weight;
-  assign eligible = weight_live & credit_live;
 
-  // round robin from the port after the last grant
-  assign reload = ~|eligible;
-  assign candidate = reload ? weight_live : eligible;
-  assign above_last = candidate & ~((8'd2 << last_port) - 8'd1);
-  assign search = (|above_last) ? above_last : candidate;
-
+  // round robin order after the last grant: ahead[p][q] when q comes before p
   always_comb begin
-    pick = 3'd0;
-    for (int p = 7; p >= 0; p--) begin
-      if (search[p]) begin
-        pick = 3'(p);
+    for (int p = 0; p < 8; p++) begin
+      for (int q = 0; q < 8; q++) begin
+        ahead[p][q] = 1'b0;
+        for (int l = 0; l < 8; l++) begin
+          if (last_port[l] && ((q - l + 7) % 8) < ((p - l + 7) % 8)) begin
+            ahead[p][q] = 1'b1;
+          end
+        end
       end
     end
   end
 
-  // credits
+  // Both round-robin picks are made side by side, one among the eligible ports and
+  // one among all weighted ports for a reload, and the reload only selects at the end.
+  assign eligible = weight_live & credit_live;
+  assign reload = ~|eligible;
+
   always_comb begin
     for (int p = 0; p < 8; p++) begin
-      credit_base[p] = reload ? weight[p] : credit[p];
-      credit_next[p] = credit_base[p] - 8'(pick == 3'(p));
-      if (pick == 3'(p)) begin
-        credit_live_next[p] = |credit_base[p][7:1];
-      end else begin
-        credit_live_next[p] = reload ? weight_live[p] : credit_live[p];
+      pick_kept[p] = eligible[p] & ~|(eligible & ahead[p]);
+      pick_reload[p] = weight_live[p] & ~|(weight_live & ahead[p]);
+    end
+  end
+
+  assign pick = reload ? pick_reload : pick_kept;
+
+  always_comb begin
+    pick_port = 3'd0;
+    for (int p = 0; p < 8; p++) begin
+      if (pick[p]) begin
+        pick_port = pick_port | 3'(p);
       end
+    end
+  end
+
+  // Only the flags of each credit (live above zero, many above one, plenty above
+  // two) are decided in the accepting cycle. The count itself takes the update a
+  // cycle later from the registered pick, so the weight pins never reach its adder.
+  always_comb begin
+    for (int p = 0; p < 8; p++) begin
+      credit_live_next[p] = reload ? (pick_reload[p] ? weight_many[p] : weight_live[p])
+                                   : (pick_kept[p] ? credit_many[p] : credit_live[p]);
+      credit_many_next[p] = reload ? (pick_reload[p] ? weight_plenty[p] : weight_many[p])
+                                   : (pick_kept[p] ? credit_plenty[p] : credit_many[p]);
+    end
+  end
+
+  always_comb begin
+    for (int p = 0; p < 8; p++) begin
+      if (!pending) begin
+        credit_now[p] = credit[p];
+      end else if (pending_reload) begin
+        credit_now[p] = pending_weight[p] - 8'(pending_pick[p]);
+      end else begin
+        credit_now[p] = credit[p] - 8'(pending_pick[p]);
+      end
+      credit_plenty[p] = |credit_now[p][7:2] | (&credit_now[p][1:0]);
     end
   end
 
@@ -84,16 +129,32 @@ module msr_spray (
     if (!rst_n) begin
       credit <= '0;
       credit_live <= '0;
-      last_port <= 3'd7;
-    end else if (accept) begin
-      credit <= credit_next;
-      credit_live <= credit_live_next;
-      last_port <= pick;
+      credit_many <= '0;
+      last_port <= 8'h80;
+      pending <= 1'b0;
+    end else begin
+      credit <= credit_now;
+      pending <= accept;
+      if (accept) begin
+        credit_live <= credit_live_next;
+        credit_many <= credit_many_next;
+        if (any_weight) begin
+          last_port <= pick;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (accept) begin
+      pending_weight <= weight;
+      pending_pick <= pick;
+      pending_reload <= reload;
     end
   end
 
   // two-entry grant buffer
-  assign grant = {pick, spray_req_data};
+  assign grant = {pick_port, spray_req_data};
   assign drain = spray_gnt_valid & spray_gnt_ready;
   assign gnt_valid_next = skid_valid | accept | (spray_gnt_valid & ~drain);
   assign skid_valid_next = spray_gnt_valid & ~drain & (skid_valid | accept);

@@ -7,36 +7,36 @@ module msr_top_arbiter #(
   output logic [N-1:0] grant
 );
 
-  // requesters above the last grant go first
-  logic [N-1:0] above_last;
-  logic [N-1:0] masked;
-  logic [N-1:0] below_masked;
-  logic [N-1:0] below_any;
-  logic         any_masked;
+  // Round robin from the requester after the last grant, as a priority matrix:
+  // ahead[p][q] is set when q comes before p. The matrix depends on the last
+  // grant alone, so a request passes one AND-OR level to its grant.
+  logic [N-1:0]        last;
+  logic [N-1:0][N-1:0] ahead;
 
-  assign masked = request & above_last;
-  assign any_masked = |masked;
-
-  // or of the requests below each position, flat so that the tree stays shallow
   always_comb begin
-    for (int i = 0; i < N; i++) begin
-      below_masked[i] = 1'b0;
-      below_any[i] = 1'b0;
-      for (int j = 0; j < i; j++) begin
-        below_masked[i] = below_masked[i] | masked[j];
-        below_any[i] = below_any[i] | request[j];
+    for (int p = 0; p < N; p++) begin
+      for (int q = 0; q < N; q++) begin
+        ahead[p][q] = 1'b0;
+        for (int l = 0; l < N; l++) begin
+          if (last[l] && ((q - l + N - 1) % N) < ((p - l + N - 1) % N)) begin
+            ahead[p][q] = 1'b1;
+          end
+        end
       end
     end
   end
 
-  assign grant = any_masked ? (masked & ~below_masked) : (request & ~below_any);
+  always_comb begin
+    for (int p = 0; p < N; p++) begin
+      grant[p] = request[p] & ~|(request & ahead[p]);
+    end
+  end
 
-  // the positions above the new grant are those with a request below them
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      above_last <= '0;
+      last <= N'(1) << (N - 1);
     end else if (|request) begin
-      above_last <= any_masked ? below_masked : below_any;
+      last <= grant;
     end
   end
 

@@ -36,11 +36,10 @@ step model-cases make model-cases
 step lanes1 make test-lanes1
 step xcheck make xcheck
 
-# function checks of both levels run beside the layout flow; the top's
-# mutants join once every run of its bench passes
+# function checks of both levels run beside the layout flow
 signoff_step function-msr_slice signoff/msr_slice.toml --only lock,design,bench,mutants -j 4 --out build/signoff/ci-function-msr_slice &
 slice_job=$!
-signoff_step function-msr_top signoff/msr_top.toml --only lock,design,bench -j 4 --out build/signoff/ci-function-msr_top &
+signoff_step function-msr_top signoff/msr_top.toml --only lock,design,bench,mutants -j 4 --out build/signoff/ci-function-msr_top &
 top_job=$!
 
 step flow make flow-place FLOW_THREADS=4
