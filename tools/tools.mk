@@ -5,7 +5,8 @@ PNR_TOOL ?= laypnr
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 
 # layout: OpenROAD commands in a Tcl script
-FLOW_PNR = $(PNR_TOOL) -exit -no_splash -threads $(FLOW_THREADS)
+FLOW_PNR = FLOW_TOOL_OPTIONS=tools/pnr/options.tcl $(PNR_TOOL) -exit -no_splash -threads $(FLOW_THREADS)
+FLOW_TOOL_FILES := tools/pnr/options.tcl
 
 # synthesis at the slow corner, memories last
 SYNTH_VTS := RVT LVT SLVT

@@ -1,0 +1,7 @@
+# The top's setup repair gives up early (RSZ-9960) while its worst ends miss by
+# over 10% of the period, and leaves small cells on paths that it could close.
+# Its core is mostly free, so area is cheap there: the repair goes on to the ends
+# within reach and buys speed at twenty times the stock price of area.
+if {$::level eq "msr_top"} {
+  set_opt_config -close_reachable 1 -area_per_period 20 -effort high
+}
