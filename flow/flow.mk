@@ -5,7 +5,7 @@ FLOW_BUILD_ROOT ?= build
 FLOW_THREADS ?= 4
 MSR_RTL ?= rtl/msr_pkg.sv $(sort $(filter-out rtl/msr_pkg.sv,$(wildcard rtl/*.sv)))
 FLOW_STAGES := floorplan pdn scan place
-FLOW_COMMON := flow/flow.mk flow/settings/common.tcl flow/scripts/common.tcl
+FLOW_COMMON := flow/flow.mk flow/settings/common.tcl flow/scripts/common.tcl $(FLOW_TOOL_FILES)
 
 SLICE_BUILD := $(FLOW_BUILD_ROOT)/msr_slice
 TOP_BUILD := $(FLOW_BUILD_ROOT)/msr_top

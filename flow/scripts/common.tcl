@@ -90,3 +90,10 @@ proc connect_supplies {} {
   add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
   global_connect
 }
+
+# options of the router's own repair, kept with the tool
+proc tool_options {} {
+  if {[info exists ::env(FLOW_TOOL_OPTIONS)]} {
+    uplevel #0 [list source $::env(FLOW_TOOL_OPTIONS)]
+  }
+}

@@ -150,6 +150,7 @@ if {[info exists block_net_layers]} {
 estimate_parasitics -placement
 global_placement -timing_driven -incremental -density $place_density
 estimate_parasitics -placement
+tool_options
 repair_design
 
 # setup repair without the finish that would touch the clock tree, which is not built yet
