@@ -81,6 +81,50 @@ this table.
      - 0
      - not routed
      - not read
+   * - place-6
+     - msr_top
+     - place
+     - -184.3
+     - -14,979
+     - -2.4
+     - 0
+     - not routed
+     - not read
+   * - place-7
+     - msr_top
+     - place
+     - -77.4
+     - -5,866
+     - -2.4
+     - 0
+     - not routed
+     - not read
+   * - place-8
+     - msr_top
+     - place
+     - -128.1
+     - -9,615
+     - -2.4
+     - 0
+     - not routed
+     - not read
+   * - place-9
+     - msr_top
+     - place
+     - -87.3
+     - -3,923
+     - -2.4
+     - 0
+     - not routed
+     - not read
+   * - place-10
+     - msr_top
+     - place
+     - -27.3
+     - -85
+     - -2.4
+     - 0
+     - not routed
+     - not read
 
-Hold is shown before any hold repair. No run has reached clock tree or
-routing yet.
+Hold is shown before any hold repair.
