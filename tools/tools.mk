@@ -40,12 +40,17 @@ define synthesize
 endef
 
 
-# equivalence of the slice's last netlist with its RTL
-EQUIV_LEVEL_NETLIST ?= $(FLOW_BUILD_ROOT)/msr_slice/place.v
-.PHONY: msr_slice-eqcheck
-msr_slice-eqcheck: $(FLOW_BUILD_ROOT)/msr_slice/place.odb
+# equivalence of each level's last netlist with its RTL; the top keeps the
+# slices as black boxes
+EQUIV_STAGE ?= place
+.PHONY: msr_slice-eqcheck msr_top-eqcheck
+msr_slice-eqcheck: $(FLOW_BUILD_ROOT)/msr_slice/$(EQUIV_STAGE).odb
 	SYNTH_LIBS="$(SYNTH_LIBS)" EQUIV_THREADS=$(FLOW_THREADS) tools/eqcheck/run.sh msr_slice \
-	  $(EQUIV_LEVEL_NETLIST) $(FLOW_BUILD_ROOT)/msr_slice/synth/stages $(FLOW_BUILD_ROOT)/msr_slice/eqcheck $(MSR_RTL)
+	  $(FLOW_BUILD_ROOT)/msr_slice/$(EQUIV_STAGE).v $(FLOW_BUILD_ROOT)/msr_slice/synth/stages $(FLOW_BUILD_ROOT)/msr_slice/eqcheck $(MSR_RTL)
+msr_top-eqcheck: $(FLOW_BUILD_ROOT)/msr_top/$(EQUIV_STAGE).odb
+	SYNTH_LIBS="$(SYNTH_LIBS)" EQUIV_THREADS=$(FLOW_THREADS) EQUIV_BLACKBOXES=msr_slice EQUIV_CLOCKS="clk ring_clk" \
+	  tools/eqcheck/run.sh msr_top \
+	  $(FLOW_BUILD_ROOT)/msr_top/$(EQUIV_STAGE).v $(FLOW_BUILD_ROOT)/msr_top/synth/stages $(FLOW_BUILD_ROOT)/msr_top/eqcheck $(MSR_RTL)
 
 # four-state reset check of the top in the simulator
 .PHONY: xcheck

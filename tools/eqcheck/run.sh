@@ -17,7 +17,9 @@ python3 tools/eqcheck/remove_port.py "$netlist" "$work/in/net.v" "$top" scan_out
 
 libs=()
 for lib in $SYNTH_LIBS; do libs+=(--lib "$lib"); done
-gatesyn ref --top "$top" "${libs[@]}" --remove-port scan_out \
+boxes=()
+for box in ${EQUIV_BLACKBOXES:-}; do boxes+=(--blackbox "$box"); done
+gatesyn ref --top "$top" "${libs[@]}" "${boxes[@]}" --remove-port scan_out \
   --findings "$work/in/findings.txt" -o "$work/in/ref.v" "${rtl[@]}" > "$work/ref.log" 2>&1
 
 golden_x=free
@@ -25,6 +27,13 @@ if grep -qE '^(x|undriven|full_case|parallel_case)\b' "$work/in/findings.txt"; t
   golden_x=dont_care
 fi
 liberty=$(printf "'%s', " $SYNTH_LIBS)
+clocks=$(printf "'%s', " ${EQUIV_CLOCKS:-clk})
+# with a second clock the control rule would judge the crossings, which the
+# sign-off's crossing check covers
+control=""
+if [ "$(echo ${EQUIV_CLOCKS:-clk} | wc -w)" -gt 1 ]; then
+  control="control_rule: off"
+fi
 cat > "$work/job.yaml" <<JOB
 input_paths:
   - ['in/ref.v', 'in/ref.v.boxes']
@@ -35,7 +44,8 @@ liberty_files: [${liberty%, }]
 mode: replace
 golden_x: $golden_x
 coarse_cells: true
-clock: ['clk']
+clock: [${clocks%, }]
+$control
 constants: {scan_en: 0}
 ignored_cells: ['TAPCELL_ASAP7_75t_R']
 hints: ['in/stages']
