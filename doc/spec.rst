@@ -235,7 +235,10 @@ The core reset then reaches the slices and the top logic through a
 registered tree, so that every flop sees it at the same depth and each
 slice's ``rst_n`` is synchronous. Every flop is a scan flop without an
 asynchronous reset. Clock gates (``msr_icg``, test enable on ``scan_en``)
-gate the wide data registers. Each slice has two scan chains; the top has 16
+gate the wide data registers, except those that an input pin would enable.
+A gate's clock pin sits well ahead of the mean clock arrival from which the
+port budgets count, so the slice's input data registers take their inputs
+in every cycle and are read only with their valid. Each slice has two scan chains; the top has 16
 ``clk`` chains, each a slice chain followed by top flops, and one
 ``ring_clk`` chain. A top chain first takes the top flops within 150 um of its
 slice's scan output, then a strip running north, and ends beside its port on

@@ -32,8 +32,6 @@ module msr_slice #(
   logic post_in_valid;
   logic [SLICE_HDR_W-1:0] hdr_in_data;
   logic [POST_W-1:0] post_in_data;
-  logic hdr_in_clk;
-  logic post_in_clk;
 
   always_ff @(posedge clk) begin
     core_rst_n <= rst_n;
@@ -49,25 +47,12 @@ module msr_slice #(
     end
   end
 
-  msr_icg u_hdr_in_gate (
-    .clk         (clk),
-    .enable      (hdr_valid),
-    .test_enable (scan_en),
-    .gated_clk   (hdr_in_clk)
-  );
-
-  always_ff @(posedge hdr_in_clk) begin
+  // The input data registers take the spine every cycle and are read only with
+  // their valid. A clock gate enabled by an input pin would see that pin against
+  // its own early clock, about 140 ps ahead of the mean arrival that the port
+  // budget counts from.
+  always_ff @(posedge clk) begin
     hdr_in_data <= hdr_data;
-  end
-
-  msr_icg u_post_in_gate (
-    .clk         (clk),
-    .enable      (post_valid),
-    .test_enable (scan_en),
-    .gated_clk   (post_in_clk)
-  );
-
-  always_ff @(posedge post_in_clk) begin
     post_in_data <= post_data;
   end
 
