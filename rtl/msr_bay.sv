@@ -149,16 +149,18 @@ module msr_bay (
     head_data <= behind_valid ? behind_head : hdr_data;
   end
 
-  // The slot at the write pointer takes every header taken, also one that goes to
-  // the head, which keeps the pop out of its clock gate. It is always free then,
-  // because a take needs fewer than three held.
+  // The slot at the write pointer takes the input in every cycle in which it is
+  // free, so its clock gate sees registers only: neither the pop nor the valid
+  // pin, whose gate clock would arrive ahead of the mean that the pin budget
+  // counts from. A take never finds both slots full, because it needs fewer
+  // than three held, and the pointer moves only on a take.
   for (genvar i = 0; i < 2; i++) begin : g_slot
     logic                      slot_clk;
     logic [msr_pkg::HDR_W-1:0] slot_q;
 
     msr_icg u_gate (
       .clk         (clk),
-      .enable      (take & (write_slot == 1'(i))),
+      .enable      (~behind_full & (write_slot == 1'(i))),
       .test_enable (scan_en),
       .gated_clk   (slot_clk)
     );
