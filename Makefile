@@ -9,17 +9,19 @@ SIGNOFF_JOBS ?= 4
 
 include tools/tools.mk
 include flow/flow.mk
+include scripts/targets/targets.mk
 -include model/model.mk
 
 .PHONY: help
 help:
-	@echo "make ci          what CI runs: lint, benches, sign-off groups, flow to placement, own checks"
+	@echo "make ci          what CI runs: lint, benches, sign-off function groups, flow to GDS, own checks"
 	@echo "make lint        Verilator lint of the RTL"
 	@echo "make bench       slice and top benches in Verilator, every run"
 	@echo "make test-lanes1 slice bench at LANES = 1"
 	@echo "make flow-place  synthesis, floorplan, power grid, scan and placement at both levels"
+	@echo "make flow-route  the same, then clock tree, routing, GDS and the slice's views"
 	@echo "make model       Murphi models of the message protocol and the lane pipeline"
-	@echo "make signoff     the sign-off command at both levels"
+	@echo "make signoff     both levels to GDS, the sign-off command at each, then the own target scripts"
 
 # lint
 .PHONY: lint
@@ -60,9 +62,11 @@ test-lanes1:
 
 comma := ,
 
-# sign-off command
+# sign-off: every level to GDS, the command on each, then the project's own
+# scripts for what the command does not measure
 .PHONY: signoff signoff-msr_slice signoff-msr_top
-signoff: signoff-msr_slice signoff-msr_top
+signoff: flow-route
+	$(MAKE) signoff-msr_slice signoff-msr_top targets
 signoff-msr_slice:
 	signoff run signoff/msr_slice.toml -j $(SIGNOFF_JOBS)
 signoff-msr_top:

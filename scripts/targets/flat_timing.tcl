@@ -1,0 +1,127 @@
+set root [expr {[info exists ::env(FLOW_BUILD_ROOT)] ? $::env(FLOW_BUILD_ROOT) : "build"}]
+set stage $::env(FLAT_STAGE)
+set mode $::env(FLAT_MODE)
+set corner $::env(FLOW_CORNER)
+set target_out $::env(TARGET_OUT)
+set top_netlist $::env(FLAT_TOP_NETLIST)
+set slice_netlist $::env(FLAT_SLICE_NETLIST)
+set top_spef $::env(FLAT_TOP_SPEF)
+set slice_spef $::env(FLAT_SLICE_SPEF)
+source flow/settings/common.tcl
+set_thread_count [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS) : 4}]
+
+set insertion_max 650.0
+set slice_skew_max 60.0
+set skew_max 120.0
+
+file mkdir $target_out
+set figures [open $target_out/flat_timing_${stage}_${corner}_$mode.txt w]
+set misses 0
+proc figure {key value} {
+  puts $::figures "$key $value"
+  puts "$key $value"
+}
+proc miss {text} {
+  puts $::figures "MISS $text"
+  puts "MISS $text"
+  incr ::misses
+}
+proc finish {} {
+  close $::figures
+  exit [expr {$::misses ? 1 : 0}]
+}
+foreach file [list $top_netlist $slice_netlist $top_spef $slice_spef flow/constraints/msr_top_$mode.sdc] {
+  if {![file exists $file]} {
+    miss "$file is missing"
+    finish
+  }
+}
+figure corner $corner
+figure mode $mode
+
+# both netlists, linked flat from Liberty alone
+foreach lib [concat [cell_libs $corner] $memory_libs] {
+  read_liberty $lib
+}
+read_verilog $slice_netlist
+read_verilog $top_netlist
+link_design msr_top
+
+# The top's constraints, with the slice's derate on its memories, which have
+# a typical view only and which the top's file does not see.
+set clock_tree_built [expr {[llength [get_pins -quiet -of_objects [get_nets clk]]] < 100}]
+figure clock_tree [expr {$clock_tree_built ? "propagated" : "ideal"}]
+read_sdc flow/constraints/msr_top_$mode.sdc
+foreach macro $memories {
+  set_timing_derate -early -cell_delay 0.90 [get_lib_cells */$macro]
+  set_timing_derate -late -cell_delay 1.10 [get_lib_cells */$macro]
+}
+
+# one SPEF for every slice copy, then the top's own nets
+set slices [lsort -dictionary [lmap cell [get_cells -filter "ref_name == msr_slice" *] { get_full_name $cell }]]
+figure slices [llength $slices]
+foreach slice $slices {
+  read_spef -path $slice $slice_spef
+}
+read_spef $top_spef
+set annotation $target_out/flat_annotation_${stage}_${corner}_$mode.txt
+report_parasitic_annotation -report_unannotated > $annotation
+set text [open $annotation]
+if {[regexp {Found (\d+) unannotated} [read $text] -> unannotated]} {
+  figure unannotated_drivers $unannotated
+}
+close $text
+
+# slack over the whole block
+figure setup_wns_ps [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]]
+figure setup_tns_ps [format %.1f [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
+figure hold_wns_ps [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+figure hold_tns_ps [format %.1f [sta::time_sta_ui [sta::total_negative_slack_cmd min]]]
+if {[sta::worst_slack_cmd max] < 0} { miss "setup is missed flat at $corner in $mode mode" }
+if {[sta::worst_slack_cmd min] < 0} { miss "hold is missed flat at $corner in $mode mode" }
+report_checks -path_delay max -group_path_count 10 -digits 1 > $target_out/flat_paths_${stage}_${corner}_$mode.txt
+report_checks -path_delay min -group_path_count 10 -digits 1 >> $target_out/flat_paths_${stage}_${corner}_$mode.txt
+
+# Clock arrival at every register and memory clock pin of clk, late and
+# derated, from the corner pin; skew is the spread of these arrivals. The
+# targets hold at SS in the functional mode.
+if {$corner ne "SS" || $mode ne "func"} finish
+if {!$clock_tree_built} {
+  miss "no clock tree in $top_netlist, so no insertion or skew"
+  finish
+}
+set latest [dict create]
+set earliest [dict create]
+foreach pin [get_pins -hierarchical -filter "is_register_clock == 1" *] {
+  if {"clk" ni [lmap clock [get_property $pin clocks] { get_full_name $clock }]} continue
+  set name [get_full_name $pin]
+  set group top
+  foreach slice $slices {
+    if {[string first "$slice/" $name] == 0} {
+      set group $slice
+      break
+    }
+  }
+  set arrival [get_property $pin arrival_max_rise]
+  foreach key [list $group all] {
+    if {![dict exists $latest $key] || $arrival > [dict get $latest $key]} { dict set latest $key $arrival }
+    if {![dict exists $earliest $key] || $arrival < [dict get $earliest $key]} { dict set earliest $key $arrival }
+  }
+}
+foreach group [concat $slices top all] {
+  if {![dict exists $latest $group]} {
+    miss "no clock pins of clk in $group"
+    continue
+  }
+  set insertion [dict get $latest $group]
+  set skew [expr {$insertion - [dict get $earliest $group]}]
+  figure insertion_${group}_ps [format %.1f $insertion]
+  figure skew_${group}_ps [format %.1f $skew]
+  if {$insertion > $insertion_max} { miss [format "clock insertion %.1f ps in %s" $insertion $group] }
+  if {$group in $slices && $skew > $slice_skew_max} { miss [format "skew %.1f ps in %s" $skew $group] }
+}
+if {[dict exists $latest all] && [dict get $latest all] - [dict get $earliest all] > $skew_max} {
+  miss [format "skew %.1f ps over the block" [expr {[dict get $latest all] - [dict get $earliest all]}]]
+}
+
+finish
