@@ -386,7 +386,8 @@ posting, plus any time in which its lane queues are full.
 
 Each slice has one header input queue and one posting input queue, each of 6
 entries, fed by credits from the top. A header whose lane cannot admit it
-holds the header queue, also for headers behind it of the other lane.
+holds the header queue, also for headers behind it of the other lane. A posting
+whose lane cannot admit it holds the posting queue in the same way.
 
 The two lanes' placement records leave the slice one per cycle, round robin
 between the lanes, and likewise for completions.

@@ -984,6 +984,11 @@ task automatic test_backpressure();
   wait_idle();
   for (int k = 0; k < 4; k++) settle(full[k]);
 
+  if (LANES == 2) begin
+    posting_order(0);
+    posting_order(1);
+  end
+
   // steady patterns
   build_pool(3, 4);
   for (int pattern = 0; pattern < 6; pattern++) begin
@@ -1019,6 +1024,44 @@ task automatic test_backpressure();
   cpl_return_permille = 1000;
   random_traffic(3000);
   wait_idle(20000);
+endtask
+
+// A posting waits behind the other lane's posting, which cannot enter while that lane's completion
+// queue is full. A header of the waiting posting's message must not pass it.
+task automatic posting_order(int blocked);
+  int set = int'(rnd(64));
+  message_t held [2];
+  message_t x;
+  message_t m;
+  int plc_before;
+  for (int k = 0; k < 2; k++) begin
+    held[k] = new_message(blocked, set);
+    post(held[k], 0, OUT_STORED);
+  end
+  m = new_message(1 - blocked, set);
+  m.last = 8'd1;
+  wait_idle();
+
+  // 6 rejects leave on the credits and 8 fill the lane queue, the next 2 wait in the slice
+  cpl_hold = 1'b1;
+  for (int k = 0; k < 16; k++) begin
+    x = new_message(blocked, set);
+    post(x, 0, OUT_FULL);
+  end
+  post(m, 0, OUT_STORED);
+  while (post_pending.size() > 0) step();
+  step(20);
+  plc_before = plc_taken;
+  hdr(m, 0, 0, OUT_PLACED);
+  step(60);
+  if (plc_taken != plc_before)
+    fail($sformatf("lane %0d: a header was answered before an older posting of its lane, held behind lane %0d",
+                   1 - blocked, blocked));
+  cpl_hold = 1'b0;
+  wait_idle();
+  hdr(m, 1, 0, OUT_LAST);
+  for (int k = 0; k < 2; k++) hdr(held[k], 0, 0, OUT_LAST);
+  wait_idle();
 endtask
 
 // one packet of a posted message by number
@@ -1121,7 +1164,7 @@ task automatic test_reset();
     cpl_hold = 1'b0;
     plc_return_permille = 1000;
     cpl_return_permille = 1000;
-    q = new_message(0, int'(rnd(64)));
+    q = new_message(round % LANES, int'(rnd(64)));
     q.last = 8'd1;
     post(q, next_cycle(), OUT_STORED);
     push_header(old, 0, posted_key(old), next_cycle(), OUT_MISS, 1'b1);

@@ -41,6 +41,9 @@
   logic [63:0] weight_pending;
   bit weight_pending_set = 0;
   int plc_ready_pct [8] = '{default: 0};
+  // a one-cycle plc_ready asked for by a test, and the cycle at which it was driven
+  logic [7:0] plc_pulse = '0;
+  longint plc_pulse_at [8] = '{default: -10};
   int cpl_ready_pct = 0;
   int gnt_ready_pct = 0;
   longint post_seq = 0;
@@ -108,6 +111,7 @@
   typedef struct packed {
     logic [34:0] data;
     logic [63:0] due;
+    logic any_port;
   } gnt_exp_t;
 
   gnt_exp_t gnt_exp [$];
@@ -117,6 +121,7 @@
   int weight_live_age = 0;
   int gnt_idle_age = 0;
   int grants [8] = '{default: 0};
+  int zero_weight_accepts = 0;
 
   // counters as the block must count them, with their history for snapshot checks
   logic [31:0] counts [5] = '{default: '0};
@@ -161,6 +166,8 @@
   // measurements
   bit measure_latency = 0;
   int latency_max = 0;
+  logic [57:0] watch_handle = '1;
+  int watch_latency = -1;
   int rate_lane = 0;
   longint rate_times [$];
   bit case_mode = 0;
@@ -558,6 +565,7 @@
     end
     e = pending_hdr[port][lane].pop_front();
     outstanding[port]--;
+    if (f_handle(e.data) == watch_handle) watch_latency = int'(cycle - longint'(e.accepted)) - 1;
     if (measure_latency) begin
       int latency;
       latency = int'(cycle - longint'(e.accepted)) - 1;
@@ -686,6 +694,17 @@
     end
   endfunction
 
+  // a record that leaves a full placement queue frees an entry for the next edge
+  function automatic void check_pulses();
+    if (!judge_core || core_low_age > 0) return;
+    for (int p = 0; p < port_count; p++) begin
+      if (cycle == plc_pulse_at[p] + 1 && !(plc_valid[p] && plc_ready[p]))
+        fail($sformatf("bench: no plc%0d record left on the ready pulse", p));
+      if (cycle == plc_pulse_at[p] + 2 && !hdr_ready[p])
+        fail($sformatf("hdr%0d not ready in the cycle after a record left its full placement queue", p));
+    end
+  endfunction
+
   function automatic bit lossy_grant(logic [31:0] tag);
     foreach (lossy_tags[i])
       if (lossy_tags[i] == tag) begin
@@ -721,10 +740,10 @@
       end else begin
         gnt_exp_t g;
         g = gnt_exp.pop_front();
-        if (spray_gnt_data != g.data)
+        if (g.any_port ? spray_gnt_data[31:0] != g.data[31:0] : spray_gnt_data != g.data)
           fail($sformatf("spray grant port %0d tag %h, expected port %0d tag %h", spray_gnt_data[34:32],
                          spray_gnt_data[31:0], g.data[34:32], g.data[31:0]));
-        grants[int'(g.data[34:32])]++;
+        if (!g.any_port) grants[int'(g.data[34:32])]++;
         if (gnt_exp.size() > 0 && gnt_exp[0].due != 0) begin
           gnt_exp_t n;
           n = gnt_exp[0];
@@ -779,9 +798,12 @@
       if (core_low_age > 0) begin
         lossy_tags.push_back(tag);
       end else begin
+        // Ready is a flop, so a request can be taken at the edge at which every weight falls to zero.
+        // Its credits reload to zero and no port is named, so the grant's port is not judged.
         pick = spray_select(spray_weight);
-        if (pick < 0) fail("bench: spray request offered while every weight is zero");
-        g.data = {3'(pick), tag};
+        if (pick < 0) zero_weight_accepts++;
+        g.any_port = pick < 0;
+        g.data = {3'(pick < 0 ? 0 : pick), tag};
         g.due = (gnt_exp.size() == 0 && !spray_gnt_valid) ? 64'(cycle + 2) : '0;
         gnt_exp.push_back(g);
       end
@@ -798,7 +820,9 @@
           hdr_valid[p] <= 1'b0;
         end
       end
-      plc_ready[p] <= chance(plc_ready_pct[p]);
+      plc_ready[p] <= chance(plc_ready_pct[p]) || plc_pulse[p];
+      if (plc_pulse[p]) plc_pulse_at[p] = cycle;
+      plc_pulse[p] = 1'b0;
     end
     if (!(post_valid && !post_ready)) begin
       if (post_q.size() > 0 && !chance(post_gap)) begin
@@ -863,6 +887,7 @@
     end
 
     check_core_outputs();
+    check_pulses();
     if (judge_core) begin
       take_core_outputs();
       take_core_inputs();

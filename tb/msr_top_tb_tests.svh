@@ -251,6 +251,37 @@
     $display("rate window: %0d placed records in %0d cycles", rate_times.size(), span);
     if (permille < 1000) fail($sformatf("lane rate %0d permille, required 1000", permille));
     rate_lane = -1;
+
+    // a shorter burst through each of the other slices, which also tests their placement credits
+    for (int s = 0; s < port_count; s++) if (2 * s + (s % 2) != 11) burst_rate(2 * s + (s % 2), 24);
+  endtask
+
+  // every port sends its share of one message's headers back to back; the lane places one per cycle
+  task automatic burst_rate(int lane, int per_port);
+    int id;
+    longint span;
+    inst_t x;
+    id = post_message(lane, 50, 0, 8'(8 * per_port - 1), 1'b1, 1'b0, fresh_name(lane, 50));
+    x = msgs[id];
+    x.expected_records = 16'(8 * per_port);
+    msgs[id] = x;
+    wait_quiet(2000, "burst posting");
+    rate_lane = lane;
+    rate_times = {};
+    for (int p = 0; p < port_count; p++) begin
+      /*verilator unroll_disable*/
+      for (int i = 0; i < per_port; i++)
+        push_header(p, make_hdr(x.conn, x.msg, 8'(per_port * p + i), x.key, fresh_handle()), -1);
+    end
+    wait_quiet(4000, "burst");
+    rate_lane = -1;
+    if (rate_times.size() != 8 * per_port) begin
+      fail($sformatf("lane %0d: %0d of %0d burst headers placed", lane, rate_times.size(), 8 * per_port));
+      return;
+    end
+    span = rate_times[rate_times.size() - 1] - rate_times[0] + 1;
+    if (span != longint'(rate_times.size()))
+      fail($sformatf("lane %0d: %0d placed records of a burst took %0d cycles", lane, rate_times.size(), span));
   endtask
 
   task automatic test_plc_hold();
@@ -284,6 +315,77 @@
     hold_check = 1'b0;
     plc_ready_pct[3] = 100;
     wait_quiet(6000, "after the hold");
+
+    // every placement queue full, then one record leaves at a time
+    for (int p = 0; p < port_count; p++) begin
+      plc_ready_pct[p] = 0;
+      /*verilator unroll_disable*/
+      for (int k = 0; k < PORT_QUEUE_DEPTH + 2; k++) begin
+        logic [37:0] name;
+        name = fresh_name(below(16), below(64));
+        push_header(p, make_hdr(name[37:14], name[13:0], 8'(k), fresh_key(), fresh_handle()), -1);
+      end
+    end
+    start = cycle;
+    while (cycle - start <= 300) begin
+      bit all_full;
+      all_full = 1'b1;
+      for (int p = 0; p < port_count; p++) if (outstanding[p] != PORT_QUEUE_DEPTH) all_full = 1'b0;
+      if (all_full) break;
+      @(posedge clk);
+    end
+    clocks(40);
+    for (int p = 0; p < port_count; p++) begin
+      if (outstanding[p] != PORT_QUEUE_DEPTH || hdr_q[p].size() != 2)
+        fail($sformatf("port %0d took %0d headers with plc%0d_ready low, expected 12", p, outstanding[p], p));
+      plc_pulse[p] = 1'b1;
+      clocks(4);
+    end
+    for (int p = 0; p < port_count; p++) plc_ready_pct[p] = 100;
+    wait_quiet(2000, "after the full queues");
+
+    // A record of slice 7 meets a stream of slice 0 at each port in turn. Postings ahead of it in its lane
+    // make it reach the port's round robin late, while the stream flows. With one other slice asking,
+    // the round robin passes it after at most one grant, one cycle later than with no stream behind it.
+    for (int p = 0; p < port_count; p++) begin
+      int alone;
+      int met;
+      meet_stream(p, 1'b0, alone);
+      meet_stream(p, 1'b1, met);
+      if (alone < 0 || met < 0) fail($sformatf("bench: plc%0d gave no record of the watched header", p));
+      if (met > alone + 1)
+        fail($sformatf("plc%0d: a record took %0d cycles behind another slice's stream and %0d without it", p,
+                       met, alone));
+    end
+  endtask
+
+  task automatic meet_stream(int port, bit stream_after, output int latency);
+    int stream;
+    int single;
+    logic [57:0] handle;
+    inst_t s0;
+    inst_t s7;
+    stream = post_message(0, 40, port, stream_after ? 8'd63 : 8'd15, 1'b0, 1'b0, fresh_name(0, 40));
+    single = post_message(14, 40, port, 8'd0, 1'b0, 1'b0, fresh_name(14, 40));
+    wait_quiet(1000, "stream postings");
+    s0 = msgs[stream];
+    s7 = msgs[single];
+
+    // repeated postings keep the watched header's lane busy while the stream starts
+    /*verilator unroll_disable*/
+    for (int k = 0; k < 12; k++) post_duplicate(single);
+    handle = fresh_handle();
+    /*verilator unroll_disable*/
+    for (int i = 0; i < (stream_after ? 64 : 16); i++) begin
+      if (i == 16) push_header(port, make_hdr(s7.conn, s7.msg, 8'd0, s7.key, handle), -1);
+      push_header(port, make_hdr(s0.conn, s0.msg, 8'(i), s0.key, fresh_handle()), -1);
+    end
+    if (!stream_after) push_header(port, make_hdr(s7.conn, s7.msg, 8'd0, s7.key, handle), -1);
+    watch_handle = handle;
+    watch_latency = -1;
+    wait_quiet(1000, "stream");
+    latency = watch_latency;
+    watch_handle = '1;
   endtask
 
   task automatic test_cpl_hold();
@@ -319,6 +421,50 @@
     clocks(500);
     gen_drain(30000, "cpl_hold");
     if (gen_full_rejects < 20) fail($sformatf("bench: only %0d postings to full sets", gen_full_rejects));
+
+    for (int s = 0; s < port_count; s++) begin
+      posting_order(2 * s + 1, 2 * s);
+      posting_order(2 * s, 2 * s + 1);
+    end
+  endtask
+
+  // With cpl_ready low, rejects fill the blocked lane's completion queue and the completion path behind
+  // it, so the next posting to that lane waits at the head of the slice's posting queue. A posting to the
+  // other lane waits behind it, and a header of that posting's message must wait for it in turn.
+  task automatic posting_order(int blocked, int lane);
+    int column;
+    int path;
+    int id;
+    int port;
+    inst_t x;
+    for (int k = 0; k < 2; k++) void'(post_message(blocked, 60, 0, 8'd255, 1'b0, 1'b0, fresh_name(blocked, 60)));
+    wait_quiet(1000, "set filled");
+
+    // The lane queue, the slice's completion credits and two entries in each merge stage down the chain
+    // hold the first rejects. Three more wait in the slice's posting queue, leaving room for the two
+    // postings of the other lane behind them.
+    column = (blocked / 2) % 4;
+    path = LANE_QUEUE_DEPTH + SLICE_QUEUE_DEPTH + (column < 2 ? 8 : column == 2 ? 6 : 4);
+    cpl_ready_pct = 0;
+    /*verilator unroll_disable*/
+    for (int k = 0; k < path + 3; k++) post_reject_full(blocked, 60);
+    id = post_message(lane, 61, 0, 8'd3, 1'b0, 1'b0, fresh_name(lane, 61));
+    while (post_q.size() != 0) @(posedge clk);
+    clocks(60);
+    x = msgs[id];
+    port = below(8);
+    push_header(port, make_hdr(x.conn, x.msg, 8'd0, x.key, fresh_handle()), -1);
+    clocks(100);
+    if (pending_hdr[port][lane].size() != 1)
+      fail($sformatf("lane %0d: a header was answered before an older posting of its lane, held behind lane %0d",
+                     lane, blocked));
+    cpl_ready_pct = 100;
+    wait_quiet(1000, "posting order");
+    x = msgs[id];
+    if (x.state != LIVE || x.premiss != 0)
+      fail($sformatf("lane %0d: a header sent after its posting did not find it", lane));
+    for (int i = 1; i < 4; i++) push_header(port, make_hdr(x.conn, x.msg, 8'(i), x.key, fresh_handle()), -1);
+    wait_quiet(1000, "posting order completion");
   endtask
 
   task automatic test_spray();
@@ -370,6 +516,20 @@
     clocks(60);
     set_weights(64'h0000_0700_0000_0000);
     wait_quiet(100, "weights back");
+
+    // every weight falls to zero while requests flow
+    gnt_ready_pct = 100;
+    /*verilator unroll_disable*/
+    for (int r = 0; r < 4; r++) begin
+      set_weights(random_weights(0));
+      for (int i = 0; i < 30; i++) spray_q.push_back(32'(rand64()));
+      clocks(8 + r);
+      set_weights('0);
+      clocks(20);
+    end
+    set_weights(random_weights(0));
+    wait_quiet(500, "weights fallen to zero");
+    if (zero_weight_accepts == 0) fail("bench: no request taken at the edge at which every weight fell to zero");
 
     // CTRL bit 2 clear stops the requests
     gnt_ready_pct = 100;
