@@ -1,8 +1,8 @@
 # WNS, TNS, cell counts and the worst paths with their logic depth
-proc timing_report {dir stage} {
+proc timing_report {dir stage {timing "SS, ideal clocks"}} {
   set out [open $dir/timing_$stage.txt w]
   puts $out "stage          $stage"
-  puts $out "corner         SS, ideal clocks"
+  puts $out "corner         $timing"
   puts $out [format "wns_ps         %.1f" [sta::time_sta_ui [sta::worst_slack_cmd max]]]
   puts $out [format "tns_ps         %.1f" [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
   puts $out [format "hold_wns_ps    %.1f" [sta::time_sta_ui [sta::worst_slack_cmd min]]]

@@ -1,13 +1,15 @@
 source flow/scripts/common.tcl
 
-# The slice's timing views leave out the port drivers (MSR_VIEW_SDC), which
-# would otherwise add the clock port's driver to every arc. The memories
-# have a typical view only, so each corner's view uses it.
+# The slice's views come from its routed database with the extracted
+# parasitics, one corner a session. They leave out the port drivers
+# (MSR_VIEW_SDC), which would otherwise add the clock port's driver to every
+# arc. The memories have a typical view only, so each corner's view uses it.
+set ::clock_tree_built 1
 load_libraries
-read_db $build/place.odb
+read_db $build/final.odb
 read_sdc flow/constraints/${top}_func.sdc
 source $platform/setRC.tcl
-estimate_parasitics -placement
+read_spef $build/route.spef
 
 set views $::env(BLOCK_VIEWS)
 file mkdir $views

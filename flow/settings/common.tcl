@@ -43,3 +43,22 @@ set buffer_cell BUFx4_ASAP7_75t_R
 set tap_distance 25
 set sync_first_pattern {*sync*.first*}
 set scan_band 5.4
+
+# clock tree
+set clock_layer M5
+set memory_clock_pins {clk rclk wclk}
+set clock_slew 50
+set clock_skew 25
+set hold_margin 15
+# The memories ask 50 ps of hold on every input: hold repair may use the
+# delay cells, which placement and setup repair leave alone.
+set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+set scan_enable_max_loads 64
+
+# routing and finish
+set route_iterations 16
+set fill_cells {}
+foreach flavour {R L SL} {
+  lappend fill_cells FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour
+}
+set extraction_rules $platform/rcx_patterns.rules

@@ -33,3 +33,8 @@ set scan_enable_port scan_en
 
 # placement
 set place_density 0.70
+
+# clock tree
+set clock_buffers {BUFx12f_ASAP7_75t_SL}
+set clock_root_buffer BUFx16f_ASAP7_75t_SL
+set clock_tree_options {}

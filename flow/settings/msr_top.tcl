@@ -81,3 +81,12 @@ set spine_buffer BUFx6f_ASAP7_75t_L
 # by the arbiters, and the completion strobe for the counters
 set fast_ports {hdr*_valid hdr*_data*}
 set fast_cells {cpl_leave* cpl_code*}
+
+# clock tree: a trunk by hand from the clock pin to the spine centre, with a
+# repeater every trunk_step, and the tree from there
+set clock_port clk
+set clock_buffers {BUFx12f_ASAP7_75t_SL}
+set clock_root_buffer BUFx16f_ASAP7_75t_SL
+set trunk_buffer BUFx16f_ASAP7_75t_SL
+set trunk_step 70.0
+set clock_tree_options {}

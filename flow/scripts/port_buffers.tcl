@@ -1,0 +1,54 @@
+# Every switching port has a buffer of its own between it and the logic.
+# Setup repair at placement can take one out, so each port net that still
+# meets logic gets a new buffer beside its pin.
+proc buffer_bare_ports {master} {
+  set added 0
+  set clocks {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] { lappend clocks [get_full_name $source] }
+  }
+  foreach bterm [[block] getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK} || [$bterm getName] in $clocks} continue
+    set others [$net getITerms]
+    if {![llength $others]} continue
+    set bare 0
+    foreach iterm $others {
+      if {![regexp {^BUF} [[[$iterm getInst] getMaster] getName]] || [llength $others] > 1} { set bare 1 }
+    }
+    if {!$bare} continue
+    set name port_buffer_[$bterm getName]
+    regsub -all {[^A-Za-z0-9_]} $name _ name
+    set buffer [odb::dbInst_create [block] $master $name]
+    set box [$bterm getBBox]
+    $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+    $buffer setPlacementStatus PLACED
+    set inner [odb::dbNet_create [block] ${name}_net]
+    foreach iterm $others {
+      $iterm disconnect
+      $iterm connect $inner
+    }
+    foreach pin [$buffer getITerms] {
+      if {[$pin isInputSignal]} { $pin connect [expr {[$bterm getIoType] eq "INPUT" ? $net : $inner}] }
+      if {[$pin isOutputSignal]} { $pin connect [expr {[$bterm getIoType] eq "INPUT" ? $inner : $net}] }
+    }
+    incr added
+  }
+  puts "$added ports without a buffer of their own got one"
+}
+
+# A net inside that bears a port's name is written apart from the port's own
+# net in DEF, and a reader that joins nets by name then sees two drivers on
+# the port. Such nets take another name.
+proc rename_port_namesakes {} {
+  set renamed 0
+  foreach bterm [[block] getBTerms] {
+    set net [[block] findNet [$bterm getName]]
+    if {$net eq "NULL" || $net eq [$bterm getNet]} continue
+    set name inner_[$bterm getName]
+    while {[[block] findNet $name] ne "NULL"} { set name inner_$name }
+    $net rename $name
+    incr renamed
+  }
+  puts "$renamed nets bearing a port's name renamed"
+}

@@ -1,0 +1,75 @@
+source flow/scripts/common.tcl
+source flow/scripts/corners.tcl
+source flow/scripts/stage_report.tcl
+source flow/scripts/timing_report.tcl
+set ::clock_tree_built 1
+open_corners cts
+set_routing_layers -signal $min_layer-$max_layer -clock $min_layer-$max_layer
+
+# Global route. The router goes on past an overflow that it cannot clear,
+# so the stage stops here on any overflow in its report, and detailed
+# routing never starts on a congested route.
+set congestion $build/reports/congestion_route.rpt
+file delete -force $congestion
+global_route -congestion_report_file $congestion -verbose
+set overflow [check_overflow $congestion]
+estimate_parasitics -global_routing
+stage_summary groute overflow $overflow
+
+# repair on the global routes
+global_route -start_incremental
+tool_options
+repair_timing -setup -skip_last_gasp -skip_buffer_removal
+unset_dont_use $hold_cells
+repair_timing -hold -hold_margin $hold_margin
+repair_design
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+file delete -force $congestion
+global_route -end_incremental
+set overflow [check_overflow $congestion]
+connect_supplies
+estimate_parasitics -global_routing
+stage_summary groute_repaired overflow $overflow
+
+# antennas, then the detailed route
+set antenna_nets [check_antennas -report_file $build/reports/antenna_groute.rpt]
+if {$antenna_nets > 0} {
+  repair_antennas -jumper_only
+}
+# The router's passes are bounded so that a route that does not converge ends
+# with its markers reported, in a time that CI can wait for.
+detailed_route -output_drc $build/reports/route_drc.rpt -verbose 1 -droute_end_iter $route_iterations
+set antenna_nets [check_antennas -report_file $build/reports/antenna_route.rpt]
+
+# the router's markers and the nets without wire
+set markers 0
+if {[file exists $build/reports/route_drc.rpt]} {
+  set report [open $build/reports/route_drc.rpt]
+  set markers [regexp -all -line {^\s*violation type:} [read $report]]
+  close $report
+}
+set unrouted {}
+foreach net [[block] getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+  if {[$net getWire] eq "NULL"} { lappend unrouted [$net getName] }
+}
+set out [open $build/reports/unrouted.txt w]
+puts $out [join $unrouted \n]
+close $out
+
+# The database and DEF are written before extraction, which drops the
+# router's patches.
+save_stage route
+
+# timing on extracted parasitics, the file read for each corner
+extract_parasitics -ext_model_file $extraction_rules
+write_spef $build/route.spef
+dict for {scene corner} $timing_corners {
+  read_spef -corner $scene $build/route.spef
+}
+stage_summary route overflow $overflow router_markers $markers unrouted_nets [llength $unrouted] antenna_nets $antenna_nets \
+  parasitics "extracted, [file tail $extraction_rules]"
+timing_report $build/reports route "worst of SS and FF, propagated clocks, extracted"
+report_wire_length -summary > $build/reports/wire_length_route.txt
