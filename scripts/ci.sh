@@ -37,16 +37,19 @@ step lanes1 make test-lanes1
 step xcheck make xcheck
 
 # function checks of both levels run beside the layout flow
-signoff_step function-msr_slice signoff/msr_slice.toml --only lock,design,bench,mutants -j 4 --out build/signoff/ci-function-msr_slice &
+signoff_step function-msr_slice signoff/msr_slice.toml --only lock,design,bench,mutants,coverage -j 4 --out build/signoff/ci-function-msr_slice &
 slice_job=$!
-signoff_step function-msr_top signoff/msr_top.toml --only lock,design,bench,mutants -j 4 --out build/signoff/ci-function-msr_top &
+signoff_step function-msr_top signoff/msr_top.toml --only lock,design,bench,mutants,coverage -j 4 --out build/signoff/ci-function-msr_top &
 top_job=$!
 
-step flow make flow-place FLOW_THREADS=4
+# the flow at full size through detailed routing and GDS at both levels
+step flow make flow-route FLOW_THREADS=4
 signoff_step early-msr_slice signoff/msr_slice.toml --early build/msr_slice/place.def -j 4 --out build/signoff/ci-early-msr_slice
 signoff_step early-msr_top signoff/msr_top.toml --early build/msr_top/place.def -j 4 --out build/signoff/ci-early-msr_top
 step floorplan make check-floorplan
-step eqcheck make msr_slice-eqcheck
+step route python3 scripts/check_route.py build signoff/pending msr_slice msr_top
+step eqcheck-msr_slice make msr_slice-eqcheck EQUIV_STAGE=final
+step eqcheck-msr_top make msr_top-eqcheck EQUIV_STAGE=final
 
 wait $slice_job || status=1
 wait $top_job || status=1
