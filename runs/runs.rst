@@ -2,7 +2,8 @@ Runs
 ====
 
 Each row is one run of the flow at full size. Timing is at SS with ideal
-clocks at placement. Records of the runs that decided something are beside
+clocks at placement, and with propagated clocks and extracted parasitics
+after routing, where hold is the worse of SS and FF. Records of the runs that decided something are beside
 this table.
 
 .. list-table::
@@ -126,5 +127,48 @@ this table.
      - 0
      - not routed
      - not read
+   * - route-1
+     - msr_slice
+     - GDS
+     - -6.1
+     - -21.6
+     - -24.4
+     - 0
+     - 0
+     - 4,736
+   * - route-1
+     - msr_top
+     - GDS
+     - -411.7
+     - -277,567
+     - -37.7
+     - 0
+     - 0
+     - not read
+   * - pdn-1
+     - msr_slice
+     - route
+     - not read
+     - not read
+     - not read
+     - 0
+     - 636
+     - not read
+   * - pdn-2
+     - msr_slice
+     - route
+     - -24.9
+     - not read
+     - +1.7
+     - 0
+     - 260
+     - not read
 
-Hold is shown before any hold repair.
+At placement, hold is shown before any hold repair.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit d4d5548 (bay input slots), the last change that
+the first full pass called for. After it, an RTL change needs a reason from
+a report, a review finding or a failing test.
