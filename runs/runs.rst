@@ -164,7 +164,9 @@ this table.
      - 260
      - not read
 
-At placement, hold is shown before any hold repair.
+At placement, hold is shown before any hold repair. ``runs/signoff.csv`` is
+written by ``signoff run --record`` from the last full sign-off run of each
+level, and holds its main figures for the command's record check.
 
 RTL freeze
 ----------
