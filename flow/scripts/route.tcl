@@ -64,12 +64,24 @@ close $out
 save_stage route
 
 # timing on extracted parasitics, the file read for each corner
-extract_parasitics -ext_model_file $extraction_rules
-write_spef $build/route.spef
-dict for {scene corner} $timing_corners {
-  read_spef -corner $scene $build/route.spef
+# Extraction refuses a layout with shorts. The stage then still ends, with
+# the global route's estimate, so that its markers are reported and the
+# finish and GDS can follow.
+if {[catch {extract_parasitics -ext_model_file $extraction_rules} message]} {
+  puts "extraction refused: $message"
+  file delete -force $build/route.spef
+  estimate_parasitics -global_routing
+  set parasitics "estimated from the global route, extraction refused"
+  set timing "worst of SS and FF, propagated clocks, estimated"
+} else {
+  write_spef $build/route.spef
+  dict for {scene corner} $timing_corners {
+    read_spef -corner $scene $build/route.spef
+  }
+  set parasitics "extracted, [file tail $extraction_rules]"
+  set timing "worst of SS and FF, propagated clocks, extracted"
 }
 stage_summary route overflow $overflow router_markers $markers unrouted_nets [llength $unrouted] antenna_nets $antenna_nets \
-  parasitics "extracted, [file tail $extraction_rules]"
-timing_report $build/reports route "worst of SS and FF, propagated clocks, extracted"
+  parasitics $parasitics
+timing_report $build/reports route $timing
 report_wire_length -summary > $build/reports/wire_length_route.txt
