@@ -5,8 +5,8 @@ PNR_TOOL ?= laypnr
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 
 # layout: OpenROAD commands in a Tcl script
-FLOW_PNR = FLOW_TOOL_OPTIONS=tools/pnr/options.tcl $(PNR_TOOL) -exit -no_splash -threads $(FLOW_THREADS)
-FLOW_TOOL_FILES := tools/pnr/options.tcl
+FLOW_PNR = FLOW_TOOL_OPTIONS=tools/pnr/options.tcl FLOW_TOOL_PROCS=tools/pnr/procs.tcl $(PNR_TOOL) -exit -no_splash -threads $(FLOW_THREADS)
+FLOW_TOOL_FILES := tools/pnr/options.tcl tools/pnr/procs.tcl
 
 # synthesis at the slow corner, memories last
 SYNTH_VTS := RVT LVT SLVT

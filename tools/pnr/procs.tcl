@@ -1,0 +1,12 @@
+# The router's own commands and options, behind the procedures that the
+# layout scripts call. flow/scripts/common.tcl defines plain stand-ins.
+
+# limits of the clock tree builder
+proc tree_limits {} {
+  list -max_slew $::clock_slew -max_skew $::clock_skew -no_inverters
+}
+
+# keeps nets on a range of routing layers, through the repairs and routers
+proc keep_on_layers {layers nets} {
+  set_net_routing -layers $layers $nets
+}
