@@ -107,7 +107,7 @@ $(FLOW_BUILD_ROOT)/%/reports/timing_func.txt: $(FLOW_BUILD_ROOT)/%/place.odb flo
 
 # congestion, from the global route at the end of placement
 $(FLOW_BUILD_ROOT)/%/reports/congestion.txt: $(FLOW_BUILD_ROOT)/%/place.odb
-	@sed -n '/Final congestion report/,/GRT-9011/p' $(FLOW_BUILD_ROOT)/$*/logs/place.log > $@
+	@sed -n '/Final congestion report/,/GRT-0018/p' $(FLOW_BUILD_ROOT)/$*/logs/place.log > $@
 
 # GDS of the routed levels, with the kit's cells; the top takes the slice's
 # GDS for its blocks. The kit ships no layout for its memories.

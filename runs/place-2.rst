@@ -51,7 +51,7 @@ uncertainty (``make msr_slice msr_top FLOW_THREADS=4``). The slice stays at
 
 In place-2 the scan ports had a 300 ps budget in functional mode, so chain
 ends far from their ports failed by up to 220 ps and the placer's repair gave
-up early (RSZ-9960), which also weakened the spine repeaters. The budget went
+up early, which also weakened the spine repeaters. The budget went
 back to nominal and the chains were reordered in place-3. The repair also
 never resized the small repeaters on the spine, so the flow now sets the
 buffers on every net into a slice to ``BUFx6f`` LVT after setup repair; a

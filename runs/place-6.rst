@@ -49,8 +49,8 @@ gates, 5% derates and 20 ps of setup uncertainty, in ``build/lead``
 
 From place-7 on, the slowest paths were no longer long wires but chains of
 x1 RVT complex gates (``OA332x1``, ``AO32x1``, ``AND5x1``) at 45 to 115 ps a
-stage, which the placement repair never resized. Its log gave the reason
-(RSZ-9960): with the worst ends over 10% of the period short, it took the
+stage, which the placement repair never resized. Its log gave the reason:
+with the worst ends over 10% of the period short, it took the
 target as out of reach and stopped after a few steps. Place-10 keeps the RTL
 of place-9 and lets the repair go on to the ends within reach, pricing area
 higher, since the top's core is mostly free. It closed 83 of the 119 ends

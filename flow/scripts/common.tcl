@@ -97,3 +97,14 @@ proc tool_options {} {
     uplevel #0 [list source $::env(FLOW_TOOL_OPTIONS)]
   }
 }
+
+# A tool may bring its own limits for the clock tree builder and a way to
+# keep nets on chosen layers. Without them the tree takes its defaults and
+# the nets go where the router puts them.
+proc tree_limits {} { return {} }
+proc keep_on_layers {layers nets} {
+  puts "no way to keep [llength $nets] nets on $layers in this tool"
+}
+if {[info exists ::env(FLOW_TOOL_PROCS)]} {
+  source $::env(FLOW_TOOL_PROCS)
+}

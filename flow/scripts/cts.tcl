@@ -37,8 +37,7 @@ set tree_options $clock_tree_options
 if {[file exists flow/scripts/trunk_$level.tcl]} {
   source flow/scripts/trunk_$level.tcl
 }
-clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
-  -max_slew $clock_slew -max_skew $clock_skew -no_inverters {*}$tree_options
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer {*}[tree_limits] {*}$tree_options
 
 # memories onto the register tree
 set index 0

@@ -101,7 +101,7 @@ if {[info exists block_net_layers]} {
       if {$pins <= $block_net_max_pins} { lappend block_nets $net }
     }
   }
-  set_net_routing -layers $block_net_layers $block_nets
+  keep_on_layers $block_net_layers $block_nets
   puts "[llength $block_nets] nets into blocks on $block_net_layers"
 }
 
@@ -142,7 +142,7 @@ if {[info exists block_net_layers]} {
     lappend fast_nets {*}[get_nets -of_objects [get_pins -of_objects [get_cells $fast_cells] -filter "direction == output"]]
   }
   if {[llength $fast_nets]} {
-    set_net_routing -layers $block_net_layers $fast_nets
+    keep_on_layers $block_net_layers $fast_nets
     puts "[llength $fast_nets] long nets from ports and registers on $block_net_layers"
   }
 }

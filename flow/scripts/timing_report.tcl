@@ -40,7 +40,7 @@ proc timing_report {dir stage {timing "SS, ideal clocks"}} {
       }
     }
     puts $out [format "%-4d %9.1f %5d  %-60s %s" $rank [sta::time_sta_ui [$path_end slack]] \
-      [expr {$depth - 1}] [get_full_name [$path_end startpoint]] [get_full_name [$path_end endpoint]]]
+      [expr {$depth - 1}] [get_full_name [get_property $path_end startpoint]] [get_full_name [get_property $path_end endpoint]]]
     incr rank
   }
   close $out

@@ -17,7 +17,7 @@ figure mode $mode
 set worst [dict create]
 foreach pin [get_pins -hierarchical *] {
   if {[get_property $pin is_clock]} continue
-  set net [get_property $pin net]
+  set net [get_nets -of_objects $pin]
   if {$net eq "" || $net eq "NULL"} continue
   set name [get_full_name $net]
   set slew [get_property $pin slew_max]
