@@ -5,3 +5,11 @@
 if {$::level eq "msr_top"} {
   set_opt_config -close_reachable 1 -area_per_period 20 -effort high
 }
+
+# The router's repair also buffers nets into and over hardened blocks against
+# crosstalk, which no limit of this design asks for. At the top that cut the
+# long spine wires into short stages of small buffers, and slowed them by
+# more than half, so those cures are off there.
+if {$::level eq "msr_top"} {
+  set_signoff_parts -noise_cures 0
+}
