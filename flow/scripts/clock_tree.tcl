@@ -73,7 +73,8 @@ proc hang_on_tree {root_net iterms name} {
   foreach pin [$leaf_buffer getITerms] {
     if {[$pin isInputSignal]} { set feed [$pin getNet] }
   }
-  set buffer [odb::dbInst_create [block] [$leaf_buffer getMaster] $name]
+  set master [expr {[info exists ::memory_clock_buffer] ? [[ord::get_db] findMaster $::memory_clock_buffer] : [$leaf_buffer getMaster]}]
+  set buffer [odb::dbInst_create [block] $master $name]
   lassign [iterm_centre [lindex $iterms 0]] pin_x pin_y
   lassign [iterm_centre $leaf_driver] leaf_x leaf_y
   $buffer setLocation [expr {($pin_x + $leaf_x) / 2}] [expr {($pin_y + $leaf_y) / 2}]

@@ -22,8 +22,19 @@ tool_options
 repair_timing -setup -skip_last_gasp -skip_buffer_removal
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin
-repair_design
+repair_design {*}[design_margins]
 repair_timing -hold -hold_margin $hold_margin
+
+# input paths last, from the fast cells
+if {[info exists input_hold_cells]} {
+  set_dont_use $input_hold_barred
+  unset_dont_use $input_hold_cells
+  repair_timing -hold -hold_margin $hold_margin
+  unset_dont_use $input_hold_barred
+  set_dont_use $dont_use
+  unset_dont_use $hold_cells
+  repair_design {*}[design_margins]
+}
 detailed_placement
 file delete -force $congestion
 global_route -end_incremental

@@ -1,7 +1,8 @@
-# The top's own sinks, the bay's included, hang below the trunk's end at the
-# spine centre, so that paths between the bay and the slices share the whole
-# trunk. The tree builder balances them against the slices' internal latency
-# from their timing views.
+# The top's own sinks in the spine hang on the tap of their column, beside
+# the column's two slice pins, so that the tree builder balances them against
+# the slices' internal latency from their timing views. The bay's sinks hang
+# below the trunk's end at the spine centre, so that paths between the bay
+# and the slices share the whole trunk.
 set slices [instances_of $block]
 set south_edge -inf
 set north_edge inf
@@ -68,13 +69,20 @@ set trunk_end $feed
 set trunk_nets [lrange $trunk_nets 0 end-1]
 
 # halves and column taps, each slice on the tap of its column
+set bay_edge inf
+foreach slice $slices {
+  set bay_edge [expr {min($bay_edge, [[$slice getBBox] xMin])}]
+}
 set slice_pins {}
+set spine_pins {}
 foreach iterm $loads {
   $iterm disconnect
   if {[[$iterm getInst] getMaster] eq [[ord::get_db] findMaster $block]} {
     lappend slice_pins $iterm
-  } else {
+  } elseif {[lindex [[$iterm getInst] getLocation] 0] < $bay_edge} {
     $iterm connect $trunk_end
+  } else {
+    lappend spine_pins $iterm
   }
 }
 set taps {}
@@ -85,7 +93,6 @@ foreach half {0 1} {
   lappend trunk_nets [$half_net getName]
   foreach column [list $left $right] {
     set tap_net [clock_buffer $master clktap_[llength $taps] $column $centre_y $half_net]
-    lappend trunk_nets [$tap_net getName]
     lappend taps [list $column $tap_net]
   }
 }
@@ -97,10 +104,23 @@ foreach iterm $slice_pins {
     if {$column == $middle} { $iterm connect $tap_net }
   }
 }
-puts [format "clock trunk: %d repeaters over %.0f um to (%.1f, %.1f) um, %d taps for %d slices, %d sinks at its end" \
+foreach iterm $spine_pins {
+  set x [lindex [[$iterm getInst] getLocation] 0]
+  set nearest inf
+  foreach tap $taps {
+    lassign $tap column tap_net
+    if {abs($column - $x) < $nearest} {
+      set nearest [expr {abs($column - $x)}]
+      set chosen $tap_net
+    }
+  }
+  $iterm connect $chosen
+}
+puts [format "clock trunk: %d repeaters over %.0f um to (%.1f, %.1f) um, %d taps for %d slices and %d spine sinks, %d bay sinks at its end" \
   [llength $places] [microns $length] [microns $centre_x] [microns $centre_y] [llength $taps] [llength $slice_pins] \
-  [llength [$trunk_end getITerms]]]
+  [llength $spine_pins] [expr {[llength [$trunk_end getITerms]] - 3}]]
 
-# the tree builder keeps the trunk, halves and taps as they stand
+# The tree builder keeps the trunk and halves as they stand, and builds the
+# taps' trees and the bay's.
 set_dont_touch [get_cells $trunk_cells]
 set_dont_touch [get_nets $trunk_nets]

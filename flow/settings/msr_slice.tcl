@@ -38,3 +38,13 @@ set place_density 0.70
 set clock_buffers {BUFx12f_ASAP7_75t_SL}
 set clock_root_buffer BUFx16f_ASAP7_75t_SL
 set clock_tree_options {}
+set memory_clock_buffer BUFx16f_ASAP7_75t_SL
+
+# data nets repaired to 110 ps of the 140 ps limit, the A0 margin that keeps
+# the B0 transition limit within reach of a small ECO
+set slew_margin 21
+
+# port buffers and hold repair of the input paths, SLVT only
+set port_buffer_cell BUFx4f_ASAP7_75t_SL
+set input_hold_cells {HB1xp67_ASAP7_75t_SL HB2xp67_ASAP7_75t_SL HB3xp67_ASAP7_75t_SL HB4xp67_ASAP7_75t_SL}
+set input_hold_barred {*_ASAP7_75t_R *_ASAP7_75t_L}

@@ -88,5 +88,10 @@ set clock_port clk
 set clock_buffers {BUFx12f_ASAP7_75t_SL}
 set clock_root_buffer BUFx16f_ASAP7_75t_SL
 set trunk_buffer BUFx16f_ASAP7_75t_SL
-set trunk_step 70.0
+set trunk_step 100.0
 set clock_tree_options {}
+
+# port buffers and hold repair of the input paths, SLVT only
+set port_buffer_cell BUFx4f_ASAP7_75t_SL
+set input_hold_cells {HB1xp67_ASAP7_75t_SL HB2xp67_ASAP7_75t_SL HB3xp67_ASAP7_75t_SL HB4xp67_ASAP7_75t_SL}
+set input_hold_barred {*_ASAP7_75t_R *_ASAP7_75t_L}
