@@ -34,8 +34,26 @@ stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains are stitched after global placement"
 
 # the slice's share of the top's spine paths, derived in its constraints
+# Every input but the scan ports comes from a register at the top, whose
+# clock-to-output at FF is at least 24.8 ps: 20 ps of it is the hold budget.
 [[timing.port]]
 name = "*"
+modes = ["func"]
+input_ns = [0.020, 0.460]
+output_ns = [0.0, 0.450]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.020, 3.0]
+output_ns = [0.0, 3.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "scan_*"
 modes = ["func"]
 input_ns = [0.0, 0.460]
 output_ns = [0.0, 0.450]
@@ -43,7 +61,7 @@ driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
 
 [[timing.port]]
-name = "*"
+name = "scan_*"
 modes = ["shift"]
 input_ns = [0.0, 3.0]
 output_ns = [0.0, 3.0]

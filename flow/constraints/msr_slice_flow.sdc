@@ -1,3 +1,4 @@
+set layout_times_scan 1
 source [file join [file dirname [info script]] msr_slice_func.sdc]
 
 # The layout leaves scan_en free, so that repair also sees the shift paths.

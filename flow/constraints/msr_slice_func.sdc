@@ -29,11 +29,19 @@ set_load 5 [all_outputs]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 set_input_delay {*}$outside -max 460 $data_inputs
-set_input_delay {*}$outside -min 0 $data_inputs
+# Every input but the scan ports is driven by a register at the top (valid
+# and credit return, and the registered reset tree), so its outside path is
+# at least a register's clock-to-output at FF, 24.8 ps for the fastest flop
+# that the flow uses. The hold budget keeps 20 ps of it.
+set_input_delay {*}$outside -min 20 [get_ports {hdr_valid hdr_data[*] post_valid post_data[*] cpl_credit plc_credit rst_n}]
+set_input_delay {*}$outside -min 0 [get_ports {scan_in[*] scan_en}]
 set_output_delay {*}$outside -max 450 [all_outputs]
 set_output_delay {*}$outside -min 0 [all_outputs]
 
-# the chains carry no data while scan_en is low, so paths from scan_in and to
-# scan_out are left to the shift mode
-set_false_path -from [get_ports {scan_in[*]}]
-set_false_path -to [get_ports {scan_out[*]}]
+# the layout times the scan paths in this mode too, so that their hold is repaired
+if {![info exists ::layout_times_scan]} {
+  # the chains carry no data while scan_en is low: left to the shift mode
+  set_false_path -from [get_ports {scan_in[*]}]
+  # as above, for the chain ends
+  set_false_path -to [get_ports {scan_out[*]}]
+}

@@ -28,6 +28,11 @@ set_load 5 [all_outputs]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 set_input_delay {*}$outside -max 3000 $data_inputs
-set_input_delay {*}$outside -min 0 $data_inputs
+# Every input but the scan ports is driven by a register at the top (valid
+# and credit return, and the registered reset tree), so its outside path is
+# at least a register's clock-to-output at FF, 24.8 ps for the fastest flop
+# that the flow uses. The hold budget keeps 20 ps of it.
+set_input_delay {*}$outside -min 20 [get_ports {hdr_valid hdr_data[*] post_valid post_data[*] cpl_credit plc_credit rst_n}]
+set_input_delay {*}$outside -min 0 [get_ports {scan_in[*] scan_en}]
 set_output_delay {*}$outside -max 3000 [all_outputs]
 set_output_delay {*}$outside -min 0 [all_outputs]
