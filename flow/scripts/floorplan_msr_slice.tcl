@@ -63,6 +63,20 @@ set y0 $core_margin
 set x1 [expr {$core_margin + $core_width}]
 set y1 [expr {$core_margin + $core_height}]
 
+# Lane 1 is mirrored from an edge pulled in by less than 0.144 um, so that
+# its bitmaps sit on the M3 and M5 tracks exactly as lane 0's of the same
+# orientation do. Mirrored from the core's edge itself, lane 1's inner
+# bitmaps have an M5 track 8 nm inside their pins, and a via that the router
+# drops on it breaks spacing to the bitmap's own M4 bars and obstruction.
+set m3_track [[[ord::get_db_tech] findLayer M3] getPitch]
+set m5_track [[[ord::get_db_tech] findLayer M5] getPitch]
+set track_period $m5_track
+while {$track_period % $m3_track} {
+  incr track_period $m5_track
+}
+set bitmap_shift [expr {[dbu $x1] - [dbu $x0] - [dbu [expr {2 * $bitmap_w + $merge_gap}]]}]
+set x1 [microns [expr {[dbu $x1] - $bitmap_shift % $track_period}]]
+
 # lane 0 places as {x y orientation}, from the core's lower-left corner
 set bitmap_places [list \
   [list 0 0 MY] \

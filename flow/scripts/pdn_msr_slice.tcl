@@ -5,8 +5,7 @@ connect_supplies
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Rails on M1 and M2, M5 straps over the whole slice and M6 straps across
-# them, which carry the slice's supply pins. The M5 pitch leaves most M5
-# tracks between the bitmap memories to their wiring.
+# them, which carry the slice's supply pins.
 define_pdn_grid -name core -voltage_domains CORE -pins M6
 add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
@@ -16,10 +15,23 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
-# the memories' supply pins are M4 bars, met by the M5 straps above them
-define_pdn_grid -name memories -voltage_domains CORE -macro -cells $memories \
-  -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
-add_pdn_connect -grid memories -layers {M4 M5}
+# The memories draw most of the slice's current, through their M4 bars. Each
+# takes M5 straps of its own, in pairs, joined to the bars and to the M6
+# straps. IR analysis draws a memory's current from the middle of its bars,
+# so the first pair stands astride that middle. The core straps stop half a
+# micron inside the rows' halo above and below a memory, to reach the first
+# rail beside it.
+set strap_halo_y [expr {$macro_halo - 0.5}]
+foreach memory $memories {
+  set width [microns [[[ord::get_db] findMaster $memory] getWidth]]
+  set offset [expr {fmod(($width - $memory_strap_spacing - $memory_strap_width) / 2, $memory_strap_pitch)}]
+  define_pdn_grid -name $memory -voltage_domains CORE -macro -cells $memory \
+    -halo [list $macro_halo $strap_halo_y $macro_halo $strap_halo_y]
+  add_pdn_stripe -grid $memory -layer M5 -width $memory_strap_width -spacing $memory_strap_spacing \
+    -pitch $memory_strap_pitch -offset $offset
+  add_pdn_connect -grid $memory -layers {M4 M5}
+  add_pdn_connect -grid $memory -layers {M5 M6}
+}
 
 pdngen
 
