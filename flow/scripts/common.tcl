@@ -102,15 +102,21 @@ proc tool_options {} {
 # keep nets on chosen layers. Without them the tree takes its defaults and
 # the nets go where the router puts them.
 proc tree_limits {} { return {} }
+proc keep_on_layers {layers nets} {
+  puts "no way to keep [llength $nets] nets on $layers in this tool"
+}
+if {[info exists ::env(FLOW_TOOL_PROCS)]} {
+  source $::env(FLOW_TOOL_PROCS)
+}
 
 # a level's slew margin, in percent of each limit, for the repairs after placement
 proc design_margins {} {
   if {[info exists ::slew_margin]} { return [list -slew_margin $::slew_margin] }
   return {}
 }
-proc keep_on_layers {layers nets} {
-  puts "no way to keep [llength $nets] nets on $layers in this tool"
-}
-if {[info exists ::env(FLOW_TOOL_PROCS)]} {
-  source $::env(FLOW_TOOL_PROCS)
+
+# and its setup margin, in ps
+proc setup_margins {} {
+  if {[info exists ::setup_margin]} { return [list -setup_margin $::setup_margin] }
+  return {}
 }

@@ -2,6 +2,7 @@ source flow/scripts/common.tcl
 source flow/scripts/corners.tcl
 source flow/scripts/clock_tree.tcl
 source flow/scripts/port_buffers.tcl
+source flow/scripts/hold_repair.tcl
 source flow/scripts/stage_report.tcl
 source flow/scripts/timing_report.tcl
 open_corners place
@@ -54,59 +55,10 @@ load_wire_values
 estimate_parasitics -placement
 stage_summary tree
 
-# Input paths are left out of the first hold repairs and repaired last from
-# the settings' fast cells alone. Their window between the input budget at SS
-# and hold at FF is a few ps wide, and a slow cell takes far more of it at SS
-# than it gives at FF.
-proc input_path_nets {} {
-  set front {}
-  foreach bterm [[block] getBTerms] {
-    set name [$bterm getName]
-    if {[$bterm getIoType] ne "INPUT" || $name in [list $::clock_port $::scan_enable_port]} continue
-    if {[string match $::scan_in_port* $name] || [$bterm getNet] eq "NULL"} continue
-    lappend front [$bterm getNet]
-  }
-  set nets [dict create]
-  while {[llength $front]} {
-    set net [lindex $front end]
-    set front [lrange $front 0 end-1]
-    if {[dict exists $nets $net]} continue
-    dict set nets $net 1
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      if {![$iterm isInputSignal] || [[$inst getMaster] isBlock] || [[$inst getMaster] isSequential]} continue
-      foreach pin [$inst getITerms] {
-        if {[$pin isOutputSignal] && [$pin getNet] ne "NULL"} { lappend front [$pin getNet] }
-      }
-    }
-  }
-  dict keys $nets
-}
-
-proc repair_hold_outside {nets} {
-  foreach net $nets { $net setDoNotTouch 1 }
-  repair_timing -hold -hold_margin $::hold_margin
-  foreach net $nets { $net setDoNotTouch 0 }
-}
-
 # repair at both corners, hold with margin
 tool_options
-repair_timing -setup -skip_last_gasp -skip_buffer_removal
-set input_nets [expr {[info exists input_hold_cells] ? [input_path_nets] : {}}]
-puts "[llength $input_nets] nets on input paths kept for the last hold repair"
-unset_dont_use $hold_cells
-repair_hold_outside $input_nets
-repair_design {*}[design_margins]
-repair_hold_outside $input_nets
-if {[llength $input_nets]} {
-  set_dont_use $input_hold_barred
-  unset_dont_use $input_hold_cells
-  repair_timing -hold -hold_margin $hold_margin
-  unset_dont_use $input_hold_barred
-  set_dont_use $dont_use
-  unset_dont_use $hold_cells
-  repair_design {*}[design_margins]
-}
+repair_timing -setup -skip_last_gasp -skip_buffer_removal {*}[setup_margins]
+repair_hold_and_design
 detailed_placement
 check_placement -verbose
 connect_supplies

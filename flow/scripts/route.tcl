@@ -2,6 +2,7 @@ source flow/scripts/common.tcl
 source flow/scripts/corners.tcl
 source flow/scripts/stage_report.tcl
 source flow/scripts/timing_report.tcl
+source flow/scripts/hold_repair.tcl
 set ::clock_tree_built 1
 open_corners cts
 set_routing_layers -signal $min_layer-$max_layer -clock $min_layer-$max_layer
@@ -19,22 +20,8 @@ stage_summary groute overflow $overflow
 # repair on the global routes
 global_route -start_incremental
 tool_options
-repair_timing -setup -skip_last_gasp -skip_buffer_removal
-unset_dont_use $hold_cells
-repair_timing -hold -hold_margin $hold_margin
-repair_design {*}[design_margins]
-repair_timing -hold -hold_margin $hold_margin
-
-# input paths last, from the fast cells
-if {[info exists input_hold_cells]} {
-  set_dont_use $input_hold_barred
-  unset_dont_use $input_hold_cells
-  repair_timing -hold -hold_margin $hold_margin
-  unset_dont_use $input_hold_barred
-  set_dont_use $dont_use
-  unset_dont_use $hold_cells
-  repair_design {*}[design_margins]
-}
+repair_timing -setup -skip_last_gasp -skip_buffer_removal {*}[setup_margins]
+repair_hold_and_design
 detailed_placement
 file delete -force $congestion
 global_route -end_incremental

@@ -21,9 +21,14 @@ set max_layer M6
 # power grid
 set rail_width 0.018
 set m5_width 0.12
-set m5_pitch 10.8
+set m5_pitch 3.6
 set m6_width 0.288
-set m6_pitch 10.8
+set m6_pitch 2.7
+# At 0.216 um the kit's via rules cut V4 as one bar across the strap, which
+# carries as much as eight single cuts.
+set memory_strap_width 0.216
+set memory_strap_spacing 0.072
+set memory_strap_pitch 2.88
 
 # scan
 set scan_chains 2
@@ -43,6 +48,10 @@ set memory_clock_buffer BUFx16f_ASAP7_75t_SL
 # data nets repaired to 110 ps of the 140 ps limit, the A0 margin that keeps
 # the B0 transition limit within reach of a small ECO
 set slew_margin 21
+
+# Setup is repaired 10 ps past the target: the flow's two-corner timing read
+# the input paths up to 7 ps better than the sign-off's one-corner sessions.
+set setup_margin 10
 
 # port buffers and hold repair of the input paths, SLVT only
 set port_buffer_cell BUFx4f_ASAP7_75t_SL

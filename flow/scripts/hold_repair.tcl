@@ -1,0 +1,72 @@
+# Input paths are left out of the first hold repairs and repaired last from
+# the settings' fast cells alone. Their window between the input budget at SS
+# and hold at FF is a few ps wide, and a slow cell takes far more of it at SS
+# than it gives at FF.
+proc input_path_nets {} {
+  set skipped [list $::clock_port $::scan_enable_port]
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] { lappend skipped [get_full_name $source] }
+  }
+  set front {}
+  foreach bterm [[block] getBTerms] {
+    set name [$bterm getName]
+    if {[$bterm getIoType] ne "INPUT" || $name in $skipped} continue
+    if {[string match $::scan_in_port* $name] || [$bterm getNet] eq "NULL"} continue
+    lappend front [$bterm getNet]
+  }
+  set nets [dict create]
+  while {[llength $front]} {
+    set net [lindex $front end]
+    set front [lrange $front 0 end-1]
+    if {[dict exists $nets $net]} continue
+    dict set nets $net 1
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || [[$inst getMaster] isBlock] || [[$inst getMaster] isSequential]} continue
+      foreach pin [$inst getITerms] {
+        if {[$pin isOutputSignal] && [$pin getNet] ne "NULL"} { lappend front [$pin getNet] }
+      }
+    }
+  }
+  dict keys $nets
+}
+
+# the cells that drive input path nets, port buffers first
+proc input_path_cells {nets} {
+  set cells {}
+  foreach net $nets {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { lappend cells [$iterm getInst] }
+    }
+  }
+  return $cells
+}
+
+proc repair_hold_outside {nets cells} {
+  foreach net $nets { $net setDoNotTouch 1 }
+  foreach cell $cells { $cell setDoNotTouch 1 }
+  repair_timing -hold -hold_margin $::hold_margin
+  foreach net $nets { $net setDoNotTouch 0 }
+  foreach cell $cells { $cell setDoNotTouch 0 }
+}
+
+# Hold with margin at both corners, the input paths last where the settings
+# name fast cells for them, and data slew between the rounds.
+proc repair_hold_and_design {} {
+  set nets [expr {[info exists ::input_hold_cells] ? [input_path_nets] : {}}]
+  set cells [input_path_cells $nets]
+  puts "[llength $nets] nets on input paths kept for the last hold repair"
+  unset_dont_use $::hold_cells
+  repair_hold_outside $nets $cells
+  repair_design {*}[design_margins]
+  repair_hold_outside $nets $cells
+  if {[llength $nets]} {
+    set_dont_use $::input_hold_barred
+    unset_dont_use $::input_hold_cells
+    repair_timing -hold -hold_margin $::hold_margin
+    unset_dont_use $::input_hold_barred
+    set_dont_use $::dont_use
+    unset_dont_use $::hold_cells
+    repair_design {*}[design_margins]
+  }
+}
