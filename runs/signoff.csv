@@ -1,14 +1,14 @@
 name,figure,value
 msr_slice,bench_lane_rate_permille,1000
-msr_slice,cell_area_um2,4736.23
+msr_slice,cell_area_um2,4809.85
 msr_slice,core_area_um2,12777.9
 msr_slice,die_area_um2,13271.5
 msr_slice,excepted_endpoints,4
 msr_slice,exceptions,4
-msr_slice,hold_slack_ns,-0.023441
+msr_slice,hold_slack_ns,0.000785
 msr_slice,period_ns,0.64
-msr_slice,power_mw,139.72
-msr_slice,setup_slack_ns,-0.006346
+msr_slice,power_mw,140.681
+msr_slice,setup_slack_ns,-0.002799
 msr_slice,synth_cells,20635
 msr_slice,timed_endpoints,31646
-msr_slice,wire_length_um,202483
+msr_slice,wire_length_um,208260
