@@ -46,6 +46,23 @@ modes = ["func"]
 reason = "asynchronous core reset pin, synchronised in clk and in ring_clk"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.u_core.acknowledge_toggle", "u_ring.u_node.request_toggle"]
+reason = "the ring node's request and acknowledge toggles, each through a two-flop synchroniser in the receiving domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.u_core.snapshot"]
+to = ["u_ring.u_node.counter"]
+reason = "counter snapshot, held in clk until the acknowledge returns; the node copies it when the synchronised acknowledge toggle arrives"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.u_node.ctrl_launch"]
+to = ["u_ring.u_core.ctrl"]
+reason = "control word, held in ring_clk with the request toggle until the acknowledge returns; the core takes it when the synchronised request toggle arrives"
+
+[[crossing]]
 scheme = "reset"
 from = ["ring_rst_n"]
 modes = ["func"]

@@ -59,6 +59,15 @@ foreach macro $memories {
 
 # one SPEF for every slice copy, then the top's own nets
 set slices [lsort -dictionary [lmap cell [get_cells -filter "ref_name == msr_slice" *] { get_full_name $cell }]]
+
+# The slice's own exception, which the top's file does not see: its chains
+# carry no data while scan_en is low, so paths through its scan_in are left
+# to the shift mode.
+if {$mode eq "func"} {
+  foreach slice $slices {
+    set_false_path -through [get_pins $slice/scan_in*]
+  }
+}
 figure slices [llength $slices]
 foreach slice $slices {
   read_spef -path $slice $slice_spef
