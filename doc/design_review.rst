@@ -106,9 +106,10 @@ reading of the plan later added S1 and S2.
      - medium
      - A0 repairs hold with a 15 ps margin; the first full pass counts the
        nets and endpoints in the B0 band and sets the margins.
-     - counts in run record route-1 (``make repair-margins``); the 15 ps
-       hold margin stays, and the slice's data transitions are to be
-       repaired to 110 ps in A0
+     - counts in run records route-1 and route-2 (``make repair-margins``);
+       the 15 ps hold margin stays, and the slice repairs its data
+       transitions to 110 ps since route-2 (745 nets in the band before, 1
+       after)
    * - R12
      - 400 ps of top trunk and 230 ps in a slice read 661 ps with the 5%
        late derate, over 650 ps; a bay branch taken at the pin loses 63 ps
@@ -116,15 +117,17 @@ reading of the plan later added S1 and S2.
      - medium
      - 370 plus 220 ps nominal, and the bay branch leaves the trunk at the
        spine centre.
-     - ``make flat-timing`` in run route-1: insertion 663 to 671 ps against
-       650 ps (missed, listed in ``signoff/pending``), skew 42.2 ps
+     - ``make flat-timing``: insertion 663 to 671 ps in run route-1 and
+       650.5 to 674.1 ps in route-2 against 650 ps (missed, listed in
+       ``signoff/pending``), skew 61.4 ps overall
    * - R13
      - Slice M5 straps only over the macros leave most M1 and M2 rails
        without vias, so the grid, IR drop and LVS fail.
      - high
      - M5 straps run across the whole slice, joined to the rails and to M6.
      - slice power grid check in the flow, ``signoff`` grid and ir checks
-       (run route-1: grid passes, ir fails at 6.9% on the memories)
+       (run route-1: grid passes, ir fails at 6.9% on the memories; run
+       route-2, with memory straps: both pass, 0.90%)
    * - S1
      - A single-packet message completes and its slot is freed while a
        retransmitted copy is still on another port. The host posts the same
