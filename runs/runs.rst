@@ -163,6 +163,24 @@ this table.
      - 0
      - 260
      - not read
+   * - route-2
+     - msr_slice
+     - GDS
+     - +0.3
+     - 0
+     - -2.3
+     - 0
+     - 0
+     - 4,810
+   * - route-2
+     - msr_top
+     - GDS
+     - -112.5
+     - -98,550
+     - +6.8
+     - 0
+     - 0
+     - not read
 
 At placement, hold is shown before any hold repair. ``runs/signoff.csv`` is
 written by ``signoff run --record`` from the last full sign-off run of each
