@@ -43,11 +43,11 @@ endef
 # equivalence of each level's last netlist with its RTL; the top keeps the
 # slices as black boxes
 EQUIV_STAGE ?= place
-.PHONY: msr_slice-eqcheck msr_top-eqcheck
-msr_slice-eqcheck: $(FLOW_BUILD_ROOT)/msr_slice/$(EQUIV_STAGE).odb
+.PHONY: msr_slice-equivalence msr_top-equivalence
+msr_slice-equivalence: $(FLOW_BUILD_ROOT)/msr_slice/$(EQUIV_STAGE).odb
 	SYNTH_LIBS="$(SYNTH_LIBS)" EQUIV_THREADS=$(FLOW_THREADS) tools/eqcheck/run.sh msr_slice \
 	  $(FLOW_BUILD_ROOT)/msr_slice/$(EQUIV_STAGE).v $(FLOW_BUILD_ROOT)/msr_slice/synth/stages $(FLOW_BUILD_ROOT)/msr_slice/eqcheck $(MSR_RTL)
-msr_top-eqcheck: $(FLOW_BUILD_ROOT)/msr_top/$(EQUIV_STAGE).odb
+msr_top-equivalence: $(FLOW_BUILD_ROOT)/msr_top/$(EQUIV_STAGE).odb
 	SYNTH_LIBS="$(SYNTH_LIBS)" EQUIV_THREADS=$(FLOW_THREADS) EQUIV_BLACKBOXES=msr_slice EQUIV_CLOCKS="clk ring_clk" \
 	  tools/eqcheck/run.sh msr_top \
 	  $(FLOW_BUILD_ROOT)/msr_top/$(EQUIV_STAGE).v $(FLOW_BUILD_ROOT)/msr_top/synth/stages $(FLOW_BUILD_ROOT)/msr_top/eqcheck $(MSR_RTL)
