@@ -34,3 +34,9 @@ macro_mw.fakeram7_64x28 = 1.0
 [[goal]]
 figure = "bench_lane_rate_permille"
 min = 1000
+
+# outline at 62% utilisation of the routed cells and macros
+[[goal]]
+figure = "die_area_um2"
+min = 14200
+max = 15300

@@ -103,3 +103,8 @@ min = 1000
 [[goal]]
 figure = "bench_placement_latency_cycles"
 max = 13
+
+# outline: two rows of four slices on the spine, 2:1, channels of 12 um at most
+[[goal]]
+figure = "die_area_um2"
+max = 235000
