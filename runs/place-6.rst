@@ -7,8 +7,8 @@ logic at the clock edge. Both were fixed (the bench now drives the weights
 with its other inputs), and from place-6 on the weight pins reach the
 selector's credits in the accepting cycle. Each run is the top alone on an
 unchanged slice (+24.0 ps), at SS with ideal clocks, scan flops, clock
-gates, 5% derates and 20 ps of setup uncertainty, in ``build/lead``
-(``make msr_top FLOW_BUILD_ROOT=build/lead FLOW_THREADS=4``).
+gates, 5% derates and 20 ps of setup uncertainty, in ``build/trial``
+(``make msr_top FLOW_BUILD_ROOT=build/trial FLOW_THREADS=4``).
 
 .. list-table::
    :header-rows: 1
