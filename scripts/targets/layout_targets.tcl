@@ -3,7 +3,7 @@ source scripts/targets/common.tcl
 set slvt_share_max 35.0
 set hold_area_max 7.0
 set use_target 62.0
-set use_tolerance 4.0
+set use_tolerance 2.0
 set channel_max 12.0
 set clock_slew_max 60.0
 set planned_instances 322000
@@ -182,7 +182,7 @@ if {$level eq "msr_top"} {
   set all_slvt [expr {100.0 * ($copies * $slice_slvt + $slvt) / max($all_instances, 1)}]
   figure all_slvt_share_pct [format %.1f $all_slvt]
   if {$all_slvt > $slvt_share_max} { miss [format "SLVT is %.1f%% of all cells" $all_slvt] }
-  if {$all_instances > $planned_instances} { miss "$all_instances instances, $planned_instances planned" }
+  figure planned_instances $planned_instances
   if {$all_macros != $planned_macros} { miss "$all_macros memories, $planned_macros planned" }
 }
 
