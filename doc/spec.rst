@@ -338,7 +338,75 @@ Timing budgets
 The slice's port budgets follow from the top: a slice input register sees the
 spine transit of X2 and a slice output register feeds Y1, so the slice's
 constraints give its inputs and outputs the share of the period that the
-top's spine path leaves. Hold on crossbar paths is repaired with delay on the
+top's spine path leaves. The far column's pins are about 470 um from the bay.
+With a repeater every 150 um the wire takes about 146 ps, X2's clock-to-output
+about 80 ps, and the derates on both clock paths less the shared trunk's
+credit and the uncertainty about 45 ps, so X2 needs about 270 ps. Y1 adds
+about 70 ps of queue select and setup to the wire. Inputs and outputs of the
+slice therefore get 380 ps outside and 260 ps inside.
+
+Spine and trunk wires
+~~~~~~~~~~~~~~~~~~~~~
+
+The repeater plans come from chains of repeaters routed and extracted on an
+empty die at SS (``make wire-figures``). The figures below are the horizontal
+chains; vertical ones are within 1.5 ps a 100 um.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 12 22 22
+
+   * - layers
+     - repeater
+     - step (um)
+     - delay (ps a 100 um)
+     - worst slew (ps)
+   * - M4-M5
+     - BUFx6f LVT
+     - 100
+     - 34.9
+     - 32.7
+   * - M4-M5
+     - BUFx6f LVT
+     - 150
+     - 30.8
+     - 53.7
+   * - M4-M5
+     - BUFx6f LVT
+     - 200
+     - 29.4
+     - 82.0
+   * - M6-M7
+     - BUFx6f LVT
+     - 150
+     - 32.2
+     - 57.8
+   * - M6-M7
+     - BUFx16f SLVT
+     - 100
+     - 32.7
+     - 30.1
+   * - M6-M7
+     - BUFx16f SLVT
+     - 150
+     - 28.6
+     - 49.5
+   * - M6-M7
+     - BUFx16f SLVT
+     - 200
+     - 27.4
+     - 76.2
+
+The layer pair changes the delay by less than 2 ps a 100 um, and a larger
+repeater gains about 1 ps, so the spine's data nets keep the upper layers
+with a BUFx6f LVT repeater at least every 150 um. Steps of 200 um gain 1.5 ps
+a 100 um but break the 110 ps slew margin on a loaded net. The clock trunk
+takes BUFx16f SLVT every 150 um on M6-M7, which keeps its slew under the
+60 ps clock limit. A wider wire was not an option: the router draws a wide
+rule at the layer's least width on this kit, because the cuts under it would
+have to be as wide. In route-2 the spine's repair left small repeaters about
+every 50 um, and X2 took 95 ps of clock-to-output and 344 ps of wire to the
+far column (81 ps a 100 um). Hold on crossbar paths is repaired with delay on the
 short branch, never at an endpoint that also limits setup. Every SRAM input
 needs hold repair, because the macros ask 50 ps of hold and a flop's
 clock-to-output at FF is shorter. A0 repairs hold with a 15 ps margin

@@ -159,3 +159,14 @@ check-floorplan:
 	  grep -E '^(ok|MISS|check_floorplan)' $(FLOW_BUILD_ROOT)/check_floorplan_$$level.log; \
 	  if [ $$status -ne 0 ]; then echo "check_floorplan $$level failed, see $(FLOW_BUILD_ROOT)/check_floorplan_$$level.log"; exit 1; fi; \
 	done
+
+# delay and slew per 100 um of repeated wire, by layer pair, repeater and
+# step, on an empty die at SS: the figures behind the spine and trunk plans
+.PHONY: wire-figures
+wire-figures: $(FLOW_BUILD_ROOT)/wires/wire_delay.txt
+$(FLOW_BUILD_ROOT)/wires/wire_delay.txt: flow/scripts/wire_delay.tcl flow/settings/common.tcl
+	@mkdir -p $(FLOW_BUILD_ROOT)/wires
+	@echo "wire figures"
+	@PLATFORM_DIR=$(PLATFORM_DIR) FLOW_BUILD=$(FLOW_BUILD_ROOT)/wires FLOW_THREADS=$(FLOW_THREADS) \
+	  $(FLOW_PNR) flow/scripts/wire_delay.tcl > $(FLOW_BUILD_ROOT)/wires/wire_delay.log 2>&1 \
+	  || (tail -30 $(FLOW_BUILD_ROOT)/wires/wire_delay.log; exit 1)

@@ -39,8 +39,8 @@ reason = "scan flops are swapped in after the floorplan and the chains are stitc
 [[timing.port]]
 name = "*"
 modes = ["func"]
-input_ns = [0.020, 0.460]
-output_ns = [0.0, 0.450]
+input_ns = [0.020, 0.380]
+output_ns = [0.0, 0.380]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
 
@@ -55,8 +55,8 @@ load_ff = 5.0
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
-input_ns = [0.0, 0.460]
-output_ns = [0.0, 0.450]
+input_ns = [0.0, 0.380]
+output_ns = [0.0, 0.380]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
 

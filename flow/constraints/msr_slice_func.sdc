@@ -25,17 +25,21 @@ if {![info exists ::env(MSR_VIEW_SDC)]} {
 }
 set_load 5 [all_outputs]
 
-# spine budget: at the top's placement X2 reaches the far column's pins at 458 ps (78 ps clock-to-output, 380 ps of repeated wire), and Y1 is that wire plus about 70 ps of bay queue select and setup, so inputs take 460 ps outside the slice and outputs 450 ps
+# Spine budget: X2 reaches the far column's pins 470 um away through LVT
+# repeaters every 150 um at 31 ps a 100 um, so about 225 ps with its
+# clock-to-output, and Y1 is that wire plus about 70 ps of queue select and
+# setup. With the derates on both clock paths and the uncertainty, the top
+# needs under 300 ps either way: inputs and outputs take 380 ps outside.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
-set_input_delay {*}$outside -max 460 $data_inputs
+set_input_delay {*}$outside -max 380 $data_inputs
 # Every input but the scan ports is driven by a register at the top (valid
 # and credit return, and the registered reset tree), so its outside path is
 # at least a register's clock-to-output at FF, 24.8 ps for the fastest flop
 # that the flow uses. The hold budget keeps 20 ps of it.
 set_input_delay {*}$outside -min 20 [get_ports {hdr_valid hdr_data[*] post_valid post_data[*] cpl_credit plc_credit rst_n}]
 set_input_delay {*}$outside -min 0 [get_ports {scan_in[*] scan_en}]
-set_output_delay {*}$outside -max 450 [all_outputs]
+set_output_delay {*}$outside -max 380 [all_outputs]
 set_output_delay {*}$outside -min 0 [all_outputs]
 
 # the layout times the scan paths in this mode too, so that their hold is repaired
