@@ -47,6 +47,7 @@
       "+test=alias",
       "+test=backpressure",
       "+test=reset",
+      "+test=restart",
       "+test=cases",
       "+test=random +seed=1",
       "+test=random +seed=2"

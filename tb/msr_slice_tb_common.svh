@@ -350,6 +350,10 @@ logic [98:0] plc_seen [$];
 logic [63:0] cpl_seen [$];
 bit collect_seen = 1'b0;
 
+// output events per cycle: hdr_credit, post_credit, plc_valid, cpl_valid
+bit events_on = 1'b0;
+logic [3:0] events [$];
+
 function automatic void take_plc(logic [98:0] data);
   int port = int'(data[98:96]);
   int lane = -1;
@@ -423,6 +427,7 @@ always @(negedge clk) begin
   if (cycle > cycle_limit) fail($sformatf("watchdog: run exceeded %0d cycles", cycle_limit));
   edge_reset = rst_req;
   rst_n = !rst_req;
+  if (events_on) events.push_back({hdr_credit, post_credit, plc_valid, cpl_valid});
 
   // credit returns
   plc_credit = 1'b0;

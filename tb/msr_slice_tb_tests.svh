@@ -1243,6 +1243,123 @@ task automatic test_reset();
   end
 endtask
 
+// the same traffic after a reset of minimum length, from idle and from full lane queues, in
+// either lane, must give the same output events in the same cycles
+logic [3:0] restart_events [4][$];
+
+task automatic restart_run(int lane, bit loaded, int set);
+  message_t held [2];
+  message_t x;
+  message_t p;
+  message_t q;
+  message_t a;
+  message_t b;
+  int plc_before;
+  int cpl_before;
+  int hdr_before;
+  int post_before;
+  int start;
+
+  wait_idle();
+  if (loaded) begin
+    for (int k = 0; k < 2; k++) begin
+      held[k] = new_message(lane, set);
+      held[k].last = 8'd3;
+      post(held[k], 0, OUT_STORED);
+    end
+    wait_idle();
+
+    // placement queue full of misses, then completion queue full of rejects
+    plc_hold = 1'b1;
+    plc_before = plc_taken;
+    hdr_before = hdr_returned;
+    x = new_message(lane, set ^ 1);
+    for (int k = 0; k < 14; k++) push_header(x, k, x.key, 0, OUT_MISS, 1'b0, 2);
+    step(60);
+    cpl_hold = 1'b1;
+    cpl_before = cpl_taken;
+    post_before = post_returned;
+    for (int k = 0; k < 16; k++) begin
+      x = new_message(lane, set);
+      post(x, 0, OUT_FULL);
+    end
+    step(100);
+    for (int k = 0; k < 2; k++) push_header(held[k], 0, held[k].key, 0, OUT_PLACED, 1'b0, 2);
+    step(20);
+    if (plc_taken - plc_before != 6 || hdr_returned - hdr_before != 14 || cpl_taken - cpl_before != 6
+        || post_returned - post_before != 14 || hdr_pending.size() + post_pending.size() != 0)
+      fail($sformatf("lane %0d: queues not full before the reset, %0d records %0d completions left, %0d headers %0d postings entered",
+                     lane, plc_taken - plc_before, cpl_taken - cpl_before, hdr_returned - hdr_before, post_returned - post_before));
+  end
+
+  rst_req = 1'b1;
+  step(4);
+  rst_req = 1'b0;
+  plc_hold = 1'b0;
+  events.delete();
+  events_on = 1'b1;
+
+  // a posting and a header of its message in the first cycle after the reset
+  start = next_cycle();
+  p = new_message(lane, set);
+  p.last = 8'd1;
+  q = new_message(lane, set);
+  q.last = 8'd0;
+  post(p, start, OUT_STORED);
+  push_header(p, 0, p.key, start, OUT_PLACED, 1'b1, 1);
+  post(p, start + 1, OUT_REPOSTED);
+  push_header(p, 1, p.key, start + 2, OUT_LAST, 1'b1, 1);
+  post(q, start + 3, OUT_STORED);
+  push_header(q, 0, q.key, start + 4, OUT_LAST, 1'b1, 1);
+
+  // rejects against completion credits held from the reset on
+  a = new_message(lane, set);
+  b = new_message(lane, set);
+  a.last = 8'd3;
+  b.last = 8'd3;
+  cpl_hold = 1'b1;
+  post(a, 0, OUT_STORED);
+  post(b, 0, OUT_STORED);
+  for (int k = 0; k < 14; k++) begin
+    x = new_message(lane, set);
+    post(x, 0, OUT_FULL);
+  end
+  while (cycle < start + 100) step();
+  cpl_hold = 1'b0;
+  while (cycle < start + 160) step();
+  events_on = 1'b0;
+  restart_events[lane * 2 + int'(loaded)] = events;
+  wait_idle();
+  settle(a);
+  settle(b);
+endtask
+
+function automatic string event_text(logic [3:0] value);
+  return $sformatf("hdr_credit %b post_credit %b plc_valid %b cpl_valid %b", value[3], value[2], value[1], value[0]);
+endfunction
+
+task automatic test_restart();
+  int set = int'(rnd(64));
+  string from [2] = '{"from idle", "with full queues"};
+  plc_return_permille = 1000;
+  cpl_return_permille = 1000;
+  for (int lane = 0; lane < LANES; lane++) begin
+    restart_run(lane, 1'b0, set);
+    restart_run(lane, 1'b1, set);
+  end
+
+  for (int k = 1; k < 2 * LANES; k++) begin
+    foreach (restart_events[0][i]) begin
+      if (restart_events[k][i] !== restart_events[0][i]) begin
+        fail($sformatf("lane %0d after a reset %s: cycle %0d after the reset gives %s, lane 0 after a reset from idle %s",
+                       k / 2, from[k % 2], i, event_text(restart_events[k][i]),
+                       event_text(restart_events[0][i])));
+        break;
+      end
+    end
+  end
+endtask
+
 // replay of the reference model's cases
 function automatic string uncomment(string line);
   string text = "";
@@ -1418,6 +1535,7 @@ task automatic run_test(string name);
     "alias": test_alias();
     "backpressure": test_backpressure();
     "reset": test_reset();
+    "restart": test_restart();
     "cases": test_cases();
     "random": test_random(6000);
     "lanes1": begin
