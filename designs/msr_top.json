@@ -19,7 +19,9 @@
     "rtl/msr_top_skid.sv",
     "rtl/msr_top_credit.sv",
     "rtl/msr_top_queue.sv",
+    "rtl/msr_top_output.sv",
     "rtl/msr_top_port_queue.sv",
+    "rtl/msr_top_input_buffer.sv",
     "rtl/msr_top_merge.sv",
     "rtl/msr_bay.sv",
     "rtl/msr_hdr_xbar.sv",
@@ -91,7 +93,7 @@
   },
   "goal": {
     "figure": "bench_placement_latency_cycles",
-    "claimed": 10
+    "claimed": 11
   },
   "lineage": {
     "kind": "own",

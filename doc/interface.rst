@@ -441,27 +441,81 @@ posting by ``H[3]`` when ``LANES`` is 2.
 Top-level flow control
 ----------------------
 
-``hdrP_ready`` is high when the port's input buffer has room and a free entry
-in the port's placement queue of 12 entries can be reserved, and control
+``hdrP_ready`` is high when the port's header buffer has room and a free entry
+in the port's placement queue of 14 entries can be reserved, and control
 register bit 0 is set. The entry is reserved when the header is accepted and
 freed when its record leaves ``plcP``. A placement output held back therefore
-stops only its own header input.
+stops only its own header input. The ready is a register that sees each
+transfer and each leave one cycle late, so an entry freed by a record that
+leaves at edge N can take a header at edge N + 2 at the earliest.
 
 ``post_ready`` is high when the posting input buffer has room and control
 register bit 1 is set. A posting waits in the buffer for a credit of its slice.
 
-``spray_req_ready`` is high when the grant buffer has room, control register
-bit 2 is set and at least one weight is not zero.
+``spray_req_ready`` is high when the grant queue has room, control register
+bit 2 is set and at least one weight is not zero. It follows the weights two
+edges late, so a request is taken at edge N only if a weight sampled at edge
+N - 2 is not zero.
 
 Every ready of the top and every ``plcP_valid``, ``cpl_valid`` and
-``spray_gnt_valid`` is the output of a flip-flop.
+``spray_gnt_valid`` is the output of a flip-flop. The valid and data inputs of
+the ``clk`` ports and ``spray_weight`` go into registers before any logic, and
+``plcP_ready``, ``cpl_ready`` and ``spray_gnt_ready`` reach only the output
+stage of their port.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 45
+
+   * - buffer
+     - entries
+     - between
+   * - header buffer, per port
+     - 4
+     - ``hdrP`` and the header crossbar
+   * - placement queue, per port
+     - 14
+     - the placement crossbar and ``plcP``, two of them in the output stage
+   * - posting input buffer
+     - 3
+     - ``post`` and the posting bus
+   * - grant queue
+     - 4
+     - the spray selector and ``spray_gnt``, two of them in the output stage
+   * - completion output stage
+     - 2
+     - the merge chain and ``cpl``
 
 Latency and throughput
 ----------------------
 
-With no contention, a header accepted at edge 0 of ``clk`` gives its
-placement record valid on ``plcP`` at edge 10. The limit is 13. A spray
-request accepted at edge 0 gives its grant at edge 1.
+With no contention, an input accepted at edge 0 gives the output below valid
+at the edge given, and the output can be taken at the next edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 35 20
+
+   * - input
+     - output
+     - edge
+   * - header on ``hdrP``
+     - placement record on ``plcP``
+     - 11
+   * - header on ``hdrP``
+     - header input register of its slice
+     - 3
+   * - posting on ``post``
+     - posting input register of its slice
+     - 3
+   * - spray request on ``spray_req``
+     - grant on ``spray_gnt``
+     - 1
+
+The placement latency limit is 13. A header and a posting accepted at the same
+edge reach their slice in the same cycle. Each of ``hdrP``, ``post``,
+``spray_req``, ``plcP``, ``cpl`` and ``spray_gnt`` takes one transfer per
+cycle while the logic behind it keeps up.
 
 Each lane retires one header per cycle, including back-to-back headers of one
 message. The figure ``lane_rate_permille`` is 1000 times the number of
@@ -484,13 +538,13 @@ port is eligible, every credit is loaded from its weight and the grant is
 made from the loaded credits. The credits are zero after reset and the
 previous grant is taken as port 7.
 
-``spray_weight`` is registered every cycle. A grant at edge N uses the
-weights sampled at edge N-1, so the request is judged by the weights present
-in the cycle in which it is accepted. A port whose weight is zero gets no grant
-from then on, whatever its credit. While every weight is zero, ``spray_req_ready``
-is low. Because the ready is registered, a request can still be accepted in the
-first cycle in which every weight is zero. It is granted port 0, every credit
-becomes zero and the previous grant is kept.
+``spray_weight`` is registered at every edge. A request taken at edge N is
+judged by the weights sampled at edge N, and its grant is valid at edge N + 1.
+A port whose weight is zero gets no grant from then on, whatever its credit.
+While every weight is zero, ``spray_req_ready`` is low. Because the ready is
+registered from the registered weights, a request can still be accepted at the
+first two edges at which every weight is sampled zero. Such a request is
+granted port 0, every credit becomes zero and the previous grant is kept.
 
 Register ring
 -------------

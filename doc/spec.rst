@@ -121,13 +121,14 @@ Top units
    * - unit
      - structure
    * - port bay
-     - Per port, a three-entry header input buffer whose ready is computed
-       from its own count and sees a pop one cycle late, so that the pop from
-       the X1 arbiters never reaches the pin, and the port's placement queue
-       of 12 entries, reserved by the header input, whose head is the
-       placement output register. Every ready is a flop. The input and
-       output registers of each port are placed beside its pins, and the
-       buffer control beside the X1 arbiters at the bay's east edge.
+     - Per port, capture registers for the header input, a four-entry
+       header buffer, and the port's placement queue of 14 entries,
+       reserved by the header input, which ends in a two-entry output stage
+       whose output register is the placement output. The ready is a flop
+       computed from registers alone. The capture registers, the ready, the
+       reservation counter and the output stage of each port are placed
+       beside its pins, and the header buffer beside the X1 arbiters at the
+       bay's east edge.
    * - header crossbar
      - X1 in the bay: slice hash of the buffer head, round robin per slice,
        select into a per-slice register, gated by the slice's 6 credits. X2: spine transit
@@ -137,13 +138,17 @@ Top units
        round robin per port among the queue heads, into the port's
        placement queue.
    * - posting distribution
-     - Skid buffer at the east edge, slice hash, one broadcast bus along the
-       spine with a valid and 6 credits per slice.
+     - Capture registers and a three-entry input buffer at the east edge,
+       slice hash, one broadcast bus along the spine with a valid and 6
+       credits per slice.
    * - completion collection
      - A 6-entry queue per slice, a merge per column of two slices, then a
-       pipelined merge chain east to the completion output.
+       pipelined merge chain east to the completion output, whose last stage
+       is a two-entry output stage beside the pins.
    * - spray selector, ring node
-     - At the north end of the bay.
+     - At the north end of the bay. The spray selector has capture registers
+       for the request and the weights and a grant queue of 4 entries, the
+       last two of which are the output stage.
 
 Latency
 -------
@@ -157,42 +162,116 @@ Latency
      - register written
    * - 0
      - P
-     - port input register (header accepted)
+     - capture register at the pins (header accepted)
    * - 1
+     - B
+     - header buffer head by the X1 arbiters
+   * - 2
      - X1
      - per-slice register in the bay
-   * - 2
+   * - 3
      - X2
      - slice input register
-   * - 3
+   * - 4
      - T
      - tag address sampled, C-stage register
-   * - 4
+   * - 5
      - C
      - slot register
-   * - 5
+   * - 6
      - R
      - context and bitmap address sampled
-   * - 6
+   * - 7
      - M
      - merge register
-   * - 7
+   * - 8
      - W
      - lane queue
-   * - 8
+   * - 9
      - O
      - slice output register
-   * - 9
+   * - 10
      - Y1
      - per-slice queue in the bay
-   * - 10
+   * - 11
      - Y2
      - placement output register
 
-The record is valid 10 cycles after the header is accepted. The limit is 13.
-The three spare cycles are kept for a register after the tag or the context
+The record is valid 11 cycles after the header is accepted. The limit is 13.
+The two spare cycles are kept for a register after the tag or the context
 read. A register after the bitmap read would need a third bypass source and is
-not planned (review finding R9).
+not planned (review finding R9). A posting takes the same path to its slice
+(capture register, buffer head, posting bus, slice input register), so a
+posting and a header accepted at the same edge reach their slice in the same
+cycle.
+
+Port registers
+~~~~~~~~~~~~~~
+
+Every data input of the top (``hdrP_valid``, ``hdrP_data``, ``post_valid``,
+``post_data``, ``spray_req_valid``, ``spray_req_data`` and ``spray_weight``)
+goes into a plain register beside its pins before any logic. A valid register
+takes the valid qualified by the registered ready, so it marks a transfer, and
+is reset with its column. The data registers take their pins at every edge and
+have no reset. Every ready input (``plcP_ready``, ``cpl_ready``,
+``spray_gnt_ready``) reaches only a two-entry output stage beside its pins
+(output register and one spare entry, whose valid and data registers are the
+port's outputs) and, at the placement and completion ports, the leave strobe
+for the counters. The stage offers room to the logic behind it from a
+register.
+
+The capture registers are needed because the input window is short. Of the
+350 ps that the 290 ps header budget leaves in the period, the setup
+uncertainty and the 5% derates on both clock paths take about 80 ps, and the
+remaining 270 ps do not cover a wire of some 200 um from the pins to the header
+buffer by the X1 arbiters with its hold delay cells. Without them the routed
+top missed setup at SS on every input class, by up to 114 ps.
+
+Port buffers
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 56
+
+   * - buffer
+     - entries
+     - place
+   * - header buffer
+     - 4
+     - by the X1 arbiters
+   * - placement queue
+     - 14
+     - 12 in front of the output stage, beside the pins
+   * - posting input buffer
+     - 3
+     - east edge
+   * - grant queue
+     - 4
+     - 2 in front of the output stage, north end of the bay
+   * - completion output stage
+     - 2
+     - last stage of the merge chain, beside the pins
+
+Each ready is a register computed from registers, so it must allow both for
+the transfer that its present high value may bring at the coming edge and for
+the one that its next value admits, and it sees a transfer one cycle late, in
+the capture register. At one header per cycle the header buffer holds its head
+(whose pop the ready sees one cycle late), the header in the capture register
+and those two transfers, which is four entries. The posting buffer's ready
+sees the pop of its own cycle, so three entries are enough. The spray request
+ready sees the grant queue's registers but not ``spray_gnt_ready``, so the
+queue holds the grant in the output register, the request in the capture
+register and the two transfers, which is four entries.
+
+A placement queue entry is reserved when its header is accepted and freed when
+its record leaves, which the ready sees one cycle late from the leave strobe.
+At one header per cycle a header accepted at edge 0 has its record valid at
+edge 11, the record leaves at edge 12, the ready written at edge 13 counts the
+free entry and the next header on it is accepted at edge 14, so 14 entries are
+needed. The queue passes a record straight into the empty output stage, which
+adds no cycle, and it fills only while the stage is full, so the reservations
+also bound the queue.
 
 Credit-fed queues
 ~~~~~~~~~~~~~~~~~
@@ -260,7 +339,9 @@ first synthesis sets it again.
      - West end, full height, about 127 um wide. Header and placement ports
        0 to 3 on the west edge, 4 to 7 on the south edge, ``clk`` and
        ``rst_n`` at the south-west corner, spray, ring and scan pins on the
-       north edge.
+       north edge. Each port's capture registers, ready and output stage
+       stand in a strip beside its pins, and the header buffers against the
+       bay's east edge by the X1 arbiters.
    * - slices
      - Two rows of four, about 128 x 116 um each, 10 um channels, 5 um to the
        die edge. The north row is mirrored (MX) so that every slice's pins
@@ -339,7 +420,7 @@ The slice's port budgets follow from the top: a slice input register sees the
 spine transit of X2 and a slice output register feeds Y1, so the slice's
 constraints give its inputs and outputs the share of the period that the
 top's spine path leaves. The far column's pins are about 470 um from the bay.
-With a repeater every 150 um the wire takes about 146 ps, X2's clock-to-output
+With a repeater every 150 um the wire takes about 152 ps, X2's clock-to-output
 about 80 ps, and the derates on both clock paths less the shared trunk's
 credit and the uncertainty about 45 ps, so X2 needs about 270 ps. Y1 adds
 about 70 ps of queue select and setup to the wire. Inputs and outputs of the
@@ -348,9 +429,10 @@ slice therefore get 380 ps outside and 260 ps inside.
 Spine and trunk wires
 ~~~~~~~~~~~~~~~~~~~~~
 
-The repeater plans come from chains of repeaters routed and extracted on an
-empty die at SS (``make wire-figures``). The figures below are the horizontal
-chains; vertical ones are within 1.5 ps a 100 um.
+The repeater plans come from buses of eight repeater chains, routed and
+extracted on an empty die at SS (``make wire-figures``). The figures below are
+the mean of the horizontal buses and their worst slew. Vertical buses are
+within 1.5 ps a 100 um.
 
 .. list-table::
    :header-rows: 1
@@ -364,45 +446,47 @@ chains; vertical ones are within 1.5 ps a 100 um.
    * - M4-M5
      - BUFx6f LVT
      - 100
-     - 34.9
-     - 32.7
+     - 36.8
+     - 38.6
    * - M4-M5
      - BUFx6f LVT
      - 150
-     - 30.8
-     - 53.7
+     - 32.4
+     - 63.6
    * - M4-M5
      - BUFx6f LVT
      - 200
-     - 29.4
-     - 82.0
+     - 31.3
+     - 98.6
    * - M6-M7
      - BUFx6f LVT
      - 150
-     - 32.2
-     - 57.8
+     - 33.1
+     - 61.3
    * - M6-M7
      - BUFx16f SLVT
      - 100
-     - 32.7
-     - 30.1
+     - 33.1
+     - 31.4
    * - M6-M7
      - BUFx16f SLVT
      - 150
-     - 28.6
-     - 49.5
+     - 29.4
+     - 56.1
    * - M6-M7
      - BUFx16f SLVT
      - 200
-     - 27.4
-     - 76.2
+     - 28.0
+     - 80.3
 
 The layer pair changes the delay by less than 2 ps a 100 um, and a larger
 repeater gains about 1 ps, so the spine's data nets keep the upper layers
-with a BUFx6f LVT repeater at least every 150 um. Steps of 200 um gain 1.5 ps
-a 100 um but break the 110 ps slew margin on a loaded net. The clock trunk
-takes BUFx16f SLVT every 150 um on M6-M7, which keeps its slew under the
-60 ps clock limit. A wider wire was not an option: the router draws a wide
+with a BUFx6f LVT repeater at least every 150 um. Steps of 200 um gain 1 ps a
+100 um but come close to the 110 ps slew margin. The clock trunk takes
+BUFx16f SLVT every 100 um on M6-M7. A trial top (route-3) with 150 um trunk
+steps read 89 ps of slew at a trunk input, against the 60 ps clock limit,
+because the routed trunk runs beside the top's straps and jogs between M6
+and M7, which the empty die does not have. A wider wire was not an option: the router draws a wide
 rule at the layer's least width on this kit, because the cuts under it would
 have to be as wide. In route-2 the spine's repair left small repeaters about
 every 50 um, and X2 took 95 ps of clock-to-output and 344 ps of wire to the

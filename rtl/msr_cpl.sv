@@ -91,7 +91,8 @@ module msr_cpl (
     logic [msr_pkg::CPL_W-1:0] out_data;
 
     msr_top_merge #(
-      .WIDTH (msr_pkg::CPL_W)
+      .WIDTH   (msr_pkg::CPL_W),
+      .AT_PINS (c == 3)
     ) u_merge (
       .clk       (clk),
       .rst_n     (column_rst_n[c]),
@@ -113,8 +114,8 @@ module msr_cpl (
     assign chain_data[c] = out_data;
   end
 
-  // The last chain stage is the output register. Its skid takes the bare ready,
-  // which it ignores while empty, so ready reaches only the output select.
+  // The last chain stage ends in the output stage, whose output register is the
+  // port's, and cpl_ready reaches nothing else.
   assign cpl_valid = chain_valid[3];
   assign cpl_data = chain_data[3];
   assign chain_pop[3] = cpl_ready;

@@ -53,7 +53,12 @@ package msr_pkg;
   // queue depths
   localparam int SLICE_QUEUE_DEPTH = 6;
   localparam int LANE_QUEUE_DEPTH = 8;
-  localparam int PORT_QUEUE_DEPTH = 12;
+  localparam int PORT_QUEUE_DEPTH = 14;
+
+  // top input buffers and the spray grant queue
+  localparam int HDR_BUFFER_DEPTH = 4;
+  localparam int POST_BUFFER_DEPTH = 3;
+  localparam int GRANT_QUEUE_DEPTH = 4;
 
   // bijective mix of {conn, msg}: [2:0] slice, [3] lane, [9:4] set, [37:10] tag
   function automatic logic [37:0] msg_hash(input logic [23:0] conn, input logic [13:0] msg);

@@ -131,22 +131,24 @@ module msr_top (
   // port bays, two to a column
   for (genvar p = 0; p < 8; p++) begin : g_bay
     msr_bay u_bay (
-      .clk         (clk),
-      .rst_n       (column_rst_n[p / 2]),
-      .scan_en     (scan_en),
-      .enable      (ctrl[0]),
-      .hdr_valid   (hdr_valid[p]),
-      .hdr_ready   (hdr_ready[p]),
-      .hdr_data    (hdr_data[p]),
-      .head_valid  (head_valid[p]),
-      .head_data   (head_data[p]),
-      .head_target (head_target[p]),
-      .head_pop    (head_pop[p]),
-      .record_push (record_push[p]),
-      .record_data (record_data[p]),
-      .plc_valid   (plc_valid[p]),
-      .plc_ready   (plc_ready[p]),
-      .plc_data    (plc_data[p])
+      .clk           (clk),
+      .rst_n         (column_rst_n[p / 2]),
+      .scan_en       (scan_en),
+      .enable        (ctrl[0]),
+      .hdr_valid     (hdr_valid[p]),
+      .hdr_ready     (hdr_ready[p]),
+      .hdr_data      (hdr_data[p]),
+      .head_valid    (head_valid[p]),
+      .head_data     (head_data[p]),
+      .head_target   (head_target[p]),
+      .head_pop      (head_pop[p]),
+      .record_push   (record_push[p]),
+      .record_data   (record_data[p]),
+      .plc_valid     (plc_valid[p]),
+      .plc_ready     (plc_ready[p]),
+      .plc_data      (plc_data[p]),
+      .plc_left      (plc_leave[p]),
+      .plc_left_code ({plc_miss[p], plc_duplicate[p], plc_placed[p]})
     );
   end
 
@@ -378,14 +380,6 @@ module msr_top (
     .spray_gnt_data  (spray_gnt_data),
     .spray_weight    (spray_weight)
   );
-
-  // leave strobes for the counters
-  for (genvar p = 0; p < 8; p++) begin : g_leave
-    assign plc_leave[p] = plc_valid[p] & plc_ready[p];
-    assign plc_placed[p] = plc_data[p][msr_pkg::PLC_PLACED];
-    assign plc_duplicate[p] = plc_data[p][msr_pkg::PLC_DUPLICATE];
-    assign plc_miss[p] = plc_data[p][msr_pkg::PLC_MISS];
-  end
 
   // The completion port is at the east edge and the counters at the ring node in the
   // north-west, so completions are counted one cycle late from a register at the port.

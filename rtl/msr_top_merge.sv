@@ -1,5 +1,6 @@
 module msr_top_merge #(
-  parameter int WIDTH = 8
+  parameter int WIDTH = 8,
+  parameter bit AT_PINS = 1'b0
 ) (
   input  logic             clk,
   input  logic             rst_n,
@@ -32,19 +33,41 @@ module msr_top_merge #(
   assign b_pop = grant[1];
   assign chosen = grant[1] ? b_data : a_data;
 
-  msr_top_skid #(
-    .WIDTH (WIDTH)
-  ) u_skid (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .scan_en   (scan_en),
-    .allow     (1'b1),
-    .in_valid  (|grant),
-    .in_ready  (ready),
-    .in_data   (chosen),
-    .out_valid (out_valid),
-    .out_data  (out_data),
-    .out_pop   (out_pop)
-  );
+  // A merge that drives the block's outputs takes the ready pin into the output
+  // stage only. Inside the block the skid's clock gate may take the pop.
+  if (AT_PINS) begin : g_output
+
+    msr_top_output #(
+      .WIDTH (WIDTH)
+    ) u_output (
+      .clk       (clk),
+      .rst_n     (rst_n),
+      .scan_en   (scan_en),
+      .in_valid  (|grant),
+      .in_ready  (ready),
+      .in_data   (chosen),
+      .out_valid (out_valid),
+      .out_data  (out_data),
+      .out_ready (out_pop)
+    );
+
+  end else begin : g_skid
+
+    msr_top_skid #(
+      .WIDTH (WIDTH)
+    ) u_skid (
+      .clk       (clk),
+      .rst_n     (rst_n),
+      .scan_en   (scan_en),
+      .allow     (1'b1),
+      .in_valid  (|grant),
+      .in_ready  (ready),
+      .in_data   (chosen),
+      .out_valid (out_valid),
+      .out_data  (out_data),
+      .out_pop   (out_pop)
+    );
+
+  end
 
 endmodule

@@ -1,41 +1,41 @@
 module msr_top_port_queue #(
   parameter int WIDTH = 96,
-  parameter int DEPTH = 12
+  parameter int DEPTH = 14
 ) (
-  input  logic             clk,
-  input  logic             rst_n,
-  input  logic             scan_en,
-  input  logic             push,
-  input  logic [WIDTH-1:0] push_data,
-  input  logic             ready,
-  output logic             head_valid,
-  output logic [WIDTH-1:0] head_data
+  input  logic                             clk,
+  input  logic                             rst_n,
+  input  logic                             scan_en,
+  input  logic                             push,
+  input  logic [WIDTH-1:0]                 push_data,
+  input  logic                             ready,
+  output logic                             head_valid,
+  output logic [WIDTH-1:0]                 head_data,
+  output logic [$clog2(DEPTH + 1)-1:0]     count
 );
 
-  // The head is the output register and the entry behind it waits in a register of its
-  // own. Both take their next value from registers or the push alone, and ready reaches
-  // them only through their clock gates, so it sees no fanout and no select logic.
+  // a body of DEPTH - 2 entries in front of the two-entry output stage
   localparam int BODY = DEPTH - 2;
+  localparam int BODY_W = $clog2(BODY + 1);
+  localparam int COUNT_W = $clog2(DEPTH + 1);
 
-  logic             next_valid;
-  logic [WIDTH-1:0] next_data;
-  logic [BODY-1:0]  read_ptr;
-  logic [BODY-1:0]  write_ptr;
-  logic [BODY-1:0]  read_step;
-  logic [BODY-1:0]  write_step;
-  logic             body_empty;
-  logic             one_left;
-  logic [WIDTH-1:0] body_head;
-  logic [WIDTH-1:0] body_data [BODY];
-  logic             head_clk;
-  logic             next_clk;
+  logic [BODY_W-1:0] body_count;
+  logic              body_empty;
+  logic [BODY-1:0]   read_ptr;
+  logic [BODY-1:0]   write_ptr;
+  logic [BODY-1:0]   read_step;
+  logic [BODY-1:0]   write_step;
+  logic              body_read;
+  logic              body_write;
+  logic [WIDTH-1:0]  body_head;
+  logic [WIDTH-1:0]  body_data [BODY];
+  logic              room;
+  logic              stage_push;
+  logic [WIDTH-1:0]  stage_data;
 
   // one-hot pointers
   assign read_step = (read_ptr << 1) | (read_ptr >> (BODY - 1));
   assign write_step = (write_ptr << 1) | (write_ptr >> (BODY - 1));
-  assign one_left = ~body_empty & |(read_step & write_ptr);
 
-  // body head
   always_comb begin
     body_head = '0;
     for (int i = 0; i < BODY; i++) begin
@@ -43,73 +43,33 @@ module msr_top_port_queue #(
     end
   end
 
-  logic            head_valid_if_ready;
-  logic            head_valid_if_wait;
-  logic            next_valid_if_ready;
-  logic            next_valid_if_wait;
-  logic            body_empty_if_ready;
-  logic            body_empty_if_wait;
-  logic [BODY-1:0] read_ptr_if_ready;
-  logic [BODY-1:0] write_ptr_if_ready;
-  logic [BODY-1:0] write_ptr_if_wait;
+  // A push passes the empty body straight into the output stage, so the stage
+  // costs no cycle. The stage's room is a register, so ready stops at the stage.
+  assign body_empty = (body_count == '0);
+  assign body_read = room & ~body_empty;
+  assign body_write = push & ~(room & body_empty);
+  assign stage_push = room & (~body_empty | push);
+  assign stage_data = body_empty ? push_data : body_head;
 
-  // The body is used only behind a full head and next entry. Each control register has
-  // its value for either ready worked out ahead, and ready only picks one.
-  assign head_valid_if_ready = next_valid | push;
-  assign head_valid_if_wait = head_valid | push;
-  assign next_valid_if_ready = next_valid & (~body_empty | push);
-  assign next_valid_if_wait = next_valid | (head_valid & push);
-  assign body_empty_if_ready = ~(push & next_valid & ~body_empty) & (body_empty | (next_valid & one_left));
-  assign body_empty_if_wait = ~(push & next_valid) & body_empty;
-  assign read_ptr_if_ready = (next_valid & ~body_empty) ? read_step : read_ptr;
-  assign write_ptr_if_ready = (push & next_valid & ~body_empty) ? write_step : write_ptr;
-  assign write_ptr_if_wait = (push & next_valid) ? write_step : write_ptr;
-
-  // control
+  // pointers
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      head_valid <= 1'b0;
-      next_valid <= 1'b0;
-      body_empty <= 1'b1;
+      body_count <= '0;
       read_ptr <= BODY'(1);
       write_ptr <= BODY'(1);
     end else begin
-      head_valid <= ready ? head_valid_if_ready : head_valid_if_wait;
-      next_valid <= ready ? next_valid_if_ready : next_valid_if_wait;
-      body_empty <= ready ? body_empty_if_ready : body_empty_if_wait;
-      read_ptr <= ready ? read_ptr_if_ready : read_ptr;
-      write_ptr <= ready ? write_ptr_if_ready : write_ptr_if_wait;
+      body_count <= body_count + BODY_W'(body_write) - BODY_W'(body_read);
+      if (body_read) begin
+        read_ptr <= read_step;
+      end
+      if (body_write) begin
+        write_ptr <= write_step;
+      end
     end
   end
 
-  // The head loads whenever it leaves or is empty, and the next entry likewise, since
-  // loads into an empty register are harmless. Behind an empty next entry the body is
-  // empty too, so neither choice depends on ready.
-  msr_icg u_head_gate (
-    .clk         (clk),
-    .enable      (ready | ~head_valid),
-    .test_enable (scan_en),
-    .gated_clk   (head_clk)
-  );
-
-  always_ff @(posedge head_clk) begin
-    head_data <= next_valid ? next_data : push_data;
-  end
-
-  msr_icg u_next_gate (
-    .clk         (clk),
-    .enable      (ready | ~next_valid),
-    .test_enable (scan_en),
-    .gated_clk   (next_clk)
-  );
-
-  always_ff @(posedge next_clk) begin
-    next_data <= body_empty ? push_data : body_head;
-  end
-
-  // body entries; the entry at the write pointer takes every push, which keeps ready
-  // out of their clock gates, and is free whenever a push comes because the header
-  // input reserves every entry
+  // body entries; the entry at the write pointer takes every push, used or not,
+  // and is free whenever a push comes because the sender reserves every entry
   for (genvar i = 0; i < BODY; i++) begin : g_entry
     logic             entry_clk;
     logic [WIDTH-1:0] entry_q;
@@ -127,5 +87,26 @@ module msr_top_port_queue #(
 
     assign body_data[i] = entry_q;
   end
+
+  // output stage, its output register is the head
+  msr_top_output #(
+    .WIDTH (WIDTH)
+  ) u_output (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .scan_en   (scan_en),
+    .in_valid  (stage_push),
+    .in_ready  (room),
+    .in_data   (stage_data),
+    .out_valid (head_valid),
+    .out_data  (head_data),
+    .out_ready (ready)
+  );
+
+  // entries held; the stage's spare is full exactly when its head waits without room
+  logic spare_full;
+
+  assign spare_full = head_valid & ~room;
+  assign count = COUNT_W'(body_count) + COUNT_W'(head_valid) + COUNT_W'(spare_full);
 
 endmodule
