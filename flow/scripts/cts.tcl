@@ -9,6 +9,9 @@ open_corners place
 set_routing_layers -signal $min_layer-$max_layer -clock $min_layer-$max_layer
 rename_port_namesakes
 buffer_bare_ports [[ord::get_db] findMaster [expr {[info exists port_buffer_cell] ? $port_buffer_cell : $buffer_cell}]]
+if {[info exists port_register_flavour]} {
+  port_registers_to $port_register_flavour
+}
 
 # scan enable must already have its buffer tree from placement
 set scan_enable_loads [llength [[[[block] findBTerm $scan_enable_port] getNet] getITerms]]
@@ -16,9 +19,9 @@ if {$scan_enable_loads > $scan_enable_max_loads} {
   error "$scan_enable_port drives $scan_enable_loads pins without a buffer tree"
 }
 
-# The tree builder would give the memories a tree of their own, clocked well
-# ahead of the registers, and pay for it in hold buffers. Their clock pins
-# leave the net now and join the register tree once it stands.
+# The tree builder would give the memories a tree of their own, clocked far
+# ahead of the registers and past the skew limit. Their clock pins leave the
+# net now and join the register tree once it stands, a set lead ahead of it.
 set memory_clocks {}
 foreach inst [[block] getInsts] {
   if {[[$inst getMaster] getName] ni $memories} continue
@@ -40,19 +43,21 @@ if {[file exists flow/scripts/trunk_$level.tcl]} {
 }
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer {*}[tree_limits] {*}$tree_options
 
-# memories onto the register tree
-set index 0
-foreach entry $memory_clocks {
-  lassign $entry net pins
-  hang_on_tree $net $pins clkmem_$index
-  incr index
-}
-
 # timing with the tree
 set ::clock_tree_built 1
 read_sdc $flow_sdc
 load_wire_values
 estimate_parasitics -placement
+
+# memories onto the register tree, ahead of its registers
+set lanes [dict create]
+foreach entry $memory_clocks {
+  dict lappend lanes [lane_of [[lindex $entry 1 0] getInst]] $entry
+}
+dict for {lane entries} $lanes {
+  lassign [hang_memories [lindex $entries 0 0] $entries clkmem_$lane $memory_clock_lead] earliest latest mean
+  puts [format "lane %d memories clocked at %.1f to %.1f ps, registers %.1f ps on average" $lane $earliest $latest $mean]
+}
 stage_summary tree
 
 # repair at both corners, hold with margin

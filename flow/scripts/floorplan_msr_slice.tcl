@@ -5,7 +5,8 @@ read_verilog $::env(FLOW_INPUT)
 link_design $top
 load_timing
 
-# outline: the cell area after the scan swap, with the memories, at the target use
+# outline: the cell area after the scan swap, grown to its routed size, with
+# the memories, at the target use
 set cell_area 0.0
 set memory_area 0.0
 foreach inst [[block] getInsts] {
@@ -35,7 +36,8 @@ set gap [expr {2 * $macro_halo}]
 
 # a small netlist still needs room for both lanes' memories and a middle strip
 set lane_width [expr {2 * $bitmap_w + $merge_gap + $gap + $context_w}]
-set core_area [expr {($cell_area + $memory_area) / $utilisation}]
+set routed_area [expr {$routed_growth * $cell_area}]
+set core_area [expr {($routed_area + $memory_area) / $utilisation}]
 set core_width [expr {max(sqrt($core_area / $aspect_ratio), 2 * $lane_width + $merge_gap)}]
 set core_width [snap $core_width $site_width]
 set core_height [snap [expr {$core_width * $aspect_ratio}] [expr {2 * $row_height}]]
@@ -48,6 +50,7 @@ source $platform/openRoad/make_tracks.tcl
 
 set summary [open $build/reports/floorplan.txt w]
 puts $summary [format "cell area after scan swap  %10.1f um2" $cell_area]
+puts $summary [format "expected when routed       %10.1f um2 (x %.3f)" $routed_area $routed_growth]
 puts $summary [format "memory area                %10.1f um2" $memory_area]
 puts $summary [format "target use                 %10.1f %%" [expr {100 * $utilisation}]]
 puts $summary [format "core                       %10.3f x %.3f um" $core_width $core_height]

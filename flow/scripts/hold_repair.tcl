@@ -31,6 +31,32 @@ proc input_path_nets {} {
   dict keys $nets
 }
 
+# The nets from the last registers to the output ports, where the settings
+# ask for them too: their window between the output budget at SS and hold at
+# FF is as narrow.
+proc output_path_nets {} {
+  set front {}
+  foreach bterm [[block] getBTerms] {
+    if {[$bterm getIoType] ne "OUTPUT" || [string match $::scan_out_port* [$bterm getName]] || [$bterm getNet] eq "NULL"} continue
+    lappend front [$bterm getNet]
+  }
+  set nets [dict create]
+  while {[llength $front]} {
+    set net [lindex $front end]
+    set front [lrange $front 0 end-1]
+    if {[dict exists $nets $net]} continue
+    dict set nets $net 1
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isOutputSignal] || [[$inst getMaster] isBlock] || [[$inst getMaster] isSequential]} continue
+      foreach pin [$inst getITerms] {
+        if {[$pin isInputSignal] && [$pin getNet] ne "NULL"} { lappend front [$pin getNet] }
+      }
+    }
+  }
+  dict keys $nets
+}
+
 # the cells that drive input path nets, port buffers first
 proc input_path_cells {nets} {
   set cells {}
@@ -54,8 +80,11 @@ proc repair_hold_outside {nets cells} {
 # name fast cells for them, and data slew between the rounds.
 proc repair_hold_and_design {} {
   set nets [expr {[info exists ::input_hold_cells] ? [input_path_nets] : {}}]
+  if {[llength $nets] && [info exists ::output_hold_last] && $::output_hold_last} {
+    lappend nets {*}[output_path_nets]
+  }
   set cells [input_path_cells $nets]
-  puts "[llength $nets] nets on input paths kept for the last hold repair"
+  puts "[llength $nets] nets on port paths kept for the last hold repair"
   unset_dont_use $::hold_cells
   repair_hold_outside $nets $cells
   repair_design {*}[design_margins]

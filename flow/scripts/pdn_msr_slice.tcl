@@ -35,6 +35,29 @@ foreach memory $memories {
 
 pdngen
 
+# The kit's via rule fills the whole crossing of a memory strap and a memory
+# bar with M4, 0.096 um high, an even multiple of the M4 width, which the
+# deck's rule M4.W.3 forbids. Those vias give way to one of the flow's own,
+# whose M4 stays inside the bar at an odd multiple of the width.
+set strap_via [odb::dbVia_create [block] memory_strap_via]
+foreach {layer box} $memory_strap_via {
+  odb::dbBox_create $strap_via [[ord::get_db_tech] findLayer $layer] {*}[lmap value $box { dbu $value }]
+}
+set replaced 0
+foreach net [list [[block] findNet VDD] [[block] findNet VSS]] {
+  foreach swire [$net getSWires] {
+    foreach sbox [$swire getWires] {
+      set via [expr {[$sbox isVia] ? [$sbox getBlockVia] : "NULL"}]
+      if {$via eq "NULL" || [$via getViaGenerateRule] eq "NULL"} continue
+      if {[[$via getViaGenerateRule] getName] ne $memory_strap_rule} continue
+      odb::dbSBox_create $swire $strap_via {*}[$sbox getViaXY] [$sbox getWireShapeType]
+      odb::dbSBox_destroy $sbox
+      incr replaced
+    }
+  }
+}
+puts "$replaced memory strap vias replaced"
+
 foreach net {VDD VSS} {
   check_power_grid -net $net -floorplanning -error_file $build/reports/grid_$net.rpt
 }

@@ -52,3 +52,26 @@ proc rename_port_namesakes {} {
   }
   puts "$renamed nets bearing a port's name renamed"
 }
+
+# The first registers behind the inputs and the last ones before the outputs
+# take the flavour that the settings name (port_register_flavour). The ports'
+# windows between the budgets at SS and hold at FF are narrow, and the SLVT
+# scan flop sets up in about 20 ps at SS where the RVT one takes 35.
+proc port_registers_to {flavour} {
+  set registers [dict create]
+  foreach net [concat [input_path_nets] [output_path_nets]] {
+    foreach iterm [$net getITerms] {
+      if {[[[$iterm getInst] getMaster] isSequential]} { dict set registers [$iterm getInst] 1 }
+    }
+  }
+  set swapped 0
+  foreach inst [dict keys $registers] {
+    set name [[$inst getMaster] getName]
+    regsub {_[A-Z]+$} $name _$flavour twin
+    set master [[ord::get_db] findMaster $twin]
+    if {$twin eq $name || $master eq "NULL"} continue
+    $inst swapMaster $master
+    incr swapped
+  }
+  puts "$swapped of [dict size $registers] port registers to $flavour"
+}

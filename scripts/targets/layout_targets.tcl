@@ -3,7 +3,8 @@ source scripts/targets/common.tcl
 set slvt_share_max 35.0
 set hold_area_max 7.0
 set use_target 62.0
-set use_tolerance 2.0
+set use_tolerance_routed 2.0
+set use_tolerance_placed 4.0
 set channel_max 12.0
 set clock_slew_max 60.0
 set planned_instances 322000
@@ -56,6 +57,7 @@ if {$level eq "msr_slice"} {
   }
   set core [[block] getCoreArea]
   set use [expr {100.0 * $used / ([microns [$core dx]] * [microns [$core dy]])}]
+  set use_tolerance [expr {[routed] ? $use_tolerance_routed : $use_tolerance_placed}]
   figure utilisation_pct [format %.1f $use]
   if {abs($use - $use_target) > $use_tolerance} {
     miss [format "utilisation %.1f%%, the target %.0f%% within %.0f points" $use $use_target $use_tolerance]
