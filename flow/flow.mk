@@ -23,7 +23,8 @@ define content_sum
 endef
 
 stage_script = $(firstword $(wildcard flow/scripts/$2_$1.tcl) flow/scripts/$2.tcl)
-ROUTE_HELPERS := flow/scripts/corners.tcl flow/scripts/stage_report.tcl flow/scripts/timing_report.tcl flow/scripts/hold_repair.tcl
+ROUTE_HELPERS := flow/scripts/corners.tcl flow/scripts/stage_report.tcl flow/scripts/timing_report.tcl flow/scripts/hold_repair.tcl \
+  flow/scripts/route_repair.tcl
 stage_env = FLOW_LEVEL=$1 FLOW_BUILD=$(FLOW_BUILD_ROOT)/$1 FLOW_THREADS=$(FLOW_THREADS) \
   PLATFORM_DIR=$(PLATFORM_DIR) BLOCK_VIEWS=$(SLICE_VIEWS)
 

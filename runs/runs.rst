@@ -181,6 +181,42 @@ this table.
      - 0
      - 0
      - not read
+   * - route-3
+     - msr_slice
+     - GDS
+     - 0.0
+     - 0
+     - +2.9
+     - 0
+     - 0
+     - 4,669
+   * - route-4
+     - msr_top
+     - routed, trial
+     - -107.5
+     - -99,564
+     - +5.7
+     - 0
+     - 0
+     - not read
+   * - route-5
+     - msr_top
+     - routed, trial
+     - -107.0
+     - -99,461
+     - +5.6
+     - 0
+     - 0
+     - not read
+   * - place-11
+     - msr_top
+     - clock tree, trial
+     - -46.2
+     - -14,971
+     - -30.6
+     - not routed
+     - not routed
+     - not read
 
 At placement, hold is shown before any hold repair. ``runs/signoff.csv`` is
 written by ``signoff run --record`` from the last full sign-off run of each

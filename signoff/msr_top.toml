@@ -1,6 +1,6 @@
 include = "signoff/msr_top.limits.toml"
 design = "designs/msr_top.json"
-patience = 4
+patience = 8
 
 [files]
 synth = "build/msr_top/synth/msr_top.v"

@@ -111,7 +111,14 @@ if {[info exists ::env(FLOW_TOOL_PROCS)]} {
 
 # a level's slew margin, in percent of each limit, for the repairs after placement
 proc design_margins {} {
-  if {[info exists ::slew_margin]} { return [list -slew_margin $::slew_margin] }
+  set options [wire_limits]
+  if {[info exists ::slew_margin]} { lappend options -slew_margin $::slew_margin }
+  return $options
+}
+
+# and its longest unrepeated wire, in um
+proc wire_limits {} {
+  if {[info exists ::repeater_step]} { return [list -max_wire_length $::repeater_step] }
   return {}
 }
 

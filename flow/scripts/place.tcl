@@ -55,11 +55,15 @@ if {[info exists pin_regions]} {
       } else {
         set box [list [expr {[$die xMax] - $margin - $depth}] $y_low [expr {[$die xMax] - $margin}] $y_high]
       }
-    } elseif {$y_high <= [$die yMin] + $margin} {
+    } elseif {$y_high <= [$die yMin] + $margin || $y_low >= [$die yMax] - $margin} {
       set depth [dbu [expr {max($area / $region_use / [microns [expr {$x_high - $x_low}]], $region_min_depth)}]]
-      set box [list $x_low [expr {[$die yMin] + $margin}] $x_high [expr {[$die yMin] + $margin + $depth}]]
+      if {$y_high <= [$die yMin] + $margin} {
+        set box [list $x_low [expr {[$die yMin] + $margin}] $x_high [expr {[$die yMin] + $margin + $depth}]]
+      } else {
+        set box [list $x_low [expr {[$die yMax] - $margin - $depth}] $x_high [expr {[$die yMax] - $margin}]]
+      }
     } else {
-      error "region $name: its pins are on neither the west, east nor south edge"
+      error "region $name: its pins are on no edge of the die"
     }
     make_region $name $box $members $area
   }
@@ -151,7 +155,7 @@ estimate_parasitics -placement
 global_placement -timing_driven -incremental -density $place_density
 estimate_parasitics -placement
 tool_options
-repair_design
+repair_design {*}[wire_limits]
 
 # setup repair without the finish that would touch the clock tree, which is not built yet
 repair_timing -setup -skip_last_gasp

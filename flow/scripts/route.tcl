@@ -37,16 +37,48 @@ if {$antenna_nets > 0} {
 }
 # The router's passes are bounded so that a route that does not converge ends
 # with its markers reported, in a time that CI can wait for.
-detailed_route -output_drc $build/reports/route_drc.rpt -verbose 1 -droute_end_iter $route_iterations
+proc route_in_detail {} {
+  detailed_route -output_drc $::build/reports/route_drc.rpt -verbose 1 -droute_end_iter $::route_iterations
+  set markers 0
+  if {[file exists $::build/reports/route_drc.rpt]} {
+    set report [open $::build/reports/route_drc.rpt]
+    set markers [regexp -all -line {^\s*violation type:} [read $report]]
+    close $report
+  }
+  return $markers
+}
+
+# Extraction refuses a layout with shorts. The stage then still ends, with
+# the global route's estimate, so that its markers are reported and the
+# finish and GDS can follow.
+proc extract_or_estimate {} {
+  if {[catch {extract_parasitics -ext_model_file $::extraction_rules} message]} {
+    puts "extraction refused: $message"
+    file delete -force $::build/route.spef
+    estimate_parasitics -global_routing
+    return 0
+  }
+  write_spef $::build/route.spef
+  dict for {scene corner} $::timing_corners {
+    read_spef -corner $scene $::build/route.spef
+  }
+  return 1
+}
+
+set markers [route_in_detail]
+
+# Detailed routing leaves some data nets slower than the global route's
+# estimate (up to 152 ps against the 110 ps repair target in route-4), so
+# slew and hold are repaired once more on the extracted wires.
+set rerouted 0
+if {$markers == 0 && [extract_or_estimate]} {
+  source flow/scripts/route_repair.tcl
+  set rerouted [repair_routed]
+  set markers [route_in_detail]
+}
 set antenna_nets [check_antennas -report_file $build/reports/antenna_route.rpt]
 
-# the router's markers and the nets without wire
-set markers 0
-if {[file exists $build/reports/route_drc.rpt]} {
-  set report [open $build/reports/route_drc.rpt]
-  set markers [regexp -all -line {^\s*violation type:} [read $report]]
-  close $report
-}
+# nets without wire
 set unrouted {}
 foreach net [[block] getNets] {
   if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
@@ -62,24 +94,14 @@ close $out
 save_stage route
 
 # timing on extracted parasitics, the file read for each corner
-# Extraction refuses a layout with shorts. The stage then still ends, with
-# the global route's estimate, so that its markers are reported and the
-# finish and GDS can follow.
-if {[catch {extract_parasitics -ext_model_file $extraction_rules} message]} {
-  puts "extraction refused: $message"
-  file delete -force $build/route.spef
-  estimate_parasitics -global_routing
-  set parasitics "estimated from the global route, extraction refused"
-  set timing "worst of SS and FF, propagated clocks, estimated"
-} else {
-  write_spef $build/route.spef
-  dict for {scene corner} $timing_corners {
-    read_spef -corner $scene $build/route.spef
-  }
+if {[extract_or_estimate]} {
   set parasitics "extracted, [file tail $extraction_rules]"
   set timing "worst of SS and FF, propagated clocks, extracted"
+} else {
+  set parasitics "estimated from the global route, extraction refused"
+  set timing "worst of SS and FF, propagated clocks, estimated"
 }
 stage_summary route overflow $overflow router_markers $markers unrouted_nets [llength $unrouted] antenna_nets $antenna_nets \
-  parasitics $parasitics
+  repaired_nets $rerouted parasitics $parasitics
 timing_report $build/reports route $timing
 report_wire_length -summary > $build/reports/wire_length_route.txt

@@ -124,3 +124,6 @@ puts [format "clock trunk: %d repeaters over %.0f um to (%.1f, %.1f) um, %d taps
 # taps' trees and the bay's.
 set_dont_touch [get_cells $trunk_cells]
 set_dont_touch [get_nets $trunk_nets]
+if {[info exists trunk_layers]} {
+  keep_on_layers $trunk_layers [get_nets [concat [list [$port_net getName]] $trunk_nets]]
+}

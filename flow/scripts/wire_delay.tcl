@@ -9,12 +9,15 @@ if {[info exists ::env(FLOW_TOOL_PROCS)]} {
   source $::env(FLOW_TOOL_PROCS)
 }
 
-# Repeater chains on an empty die, routed and extracted like the layouts, one
-# chain for each choice of direction, layer pair, buffer and step. Wider
+# Buses of repeater chains on an empty die, routed and extracted like the
+# layouts, one bus for each choice of direction, layer pair, buffer and
+# step. Each bus is eight chains side by side, so that a wire has the
+# neighbours that a spine bus or a trunk over busy logic has. Wider
 # wires are left out: on this kit the router draws a wide rule at the
 # layer's least width, since the cuts under it would have to be as wide.
 set chain_length 600.0
-set chain_pitch 4.32
+set bus_width 8
+set bus_pitch 4.32
 set chain_start 130.0
 set die_size 760.0
 set layer_pairs {M4-M5 M6-M7}
@@ -26,7 +29,9 @@ foreach direction {horizontal vertical} {
   foreach layers $layer_pairs {
     foreach repeater $repeaters {
       foreach step $steps {
-        lappend chains [list $direction $layers $repeater $step]
+        for {set bit 0} {$bit < $bus_width} {incr bit} {
+          lappend chains [list $direction $layers $repeater $step $bit]
+        }
       }
     }
   }
@@ -39,7 +44,7 @@ set ports {}
 set body {}
 set index 0
 foreach chain $chains {
-  lassign $chain direction layers repeater step
+  lassign $chain direction layers repeater step bit
   set count [expr {int($chain_length / $step) + 1}]
   lappend ports "input in_$index" "output out_$index"
   set feed in_$index
@@ -70,19 +75,16 @@ proc snap {value step} { expr {floor($value / $step + 1e-6) * $step} }
 
 # repeaters in a line, ports at the die's edges
 set block [ord::get_db_block]
-set horizontal_index 0
-set vertical_index 0
+set bus_index [dict create horizontal 0 vertical 0]
+set bit_pitch [dict create horizontal $row_height vertical 3.24]
 set index 0
 foreach chain $chains {
-  lassign $chain direction layers repeater step
+  lassign $chain direction layers repeater step bit
   set count [expr {int($chain_length / $step) + 1}]
-  if {$direction eq "horizontal"} {
-    set lane [snap [expr {10.0 + $horizontal_index * $chain_pitch}] $row_height]
-    incr horizontal_index
-  } else {
-    set lane [snap [expr {10.0 + $vertical_index * $chain_pitch}] $site_width]
-    incr vertical_index
-  }
+  set pitch [dict get $bit_pitch $direction]
+  set base [expr {10.0 + [dict get $bus_index $direction] * ($bus_width * $pitch + $bus_pitch)}]
+  set lane [snap [expr {$base + $bit * $pitch}] [expr {$direction eq "horizontal" ? $row_height : $site_width}]]
+  if {$bit == $bus_width - 1} { dict incr bus_index $direction }
   for {set stage 0} {$stage < $count} {incr stage} {
     set along [expr {$chain_start + $stage * $step}]
     set inst [$block findInst r_${index}_$stage]
@@ -101,9 +103,6 @@ foreach chain $chains {
     place_pin -pin_name out_$index -layer M5 -location [list [expr {$lane + 0.2}] [expr {$die_size - 0.5}]] -pin_size {0.024 0.2}
   }
   set nets {}
-  foreach iterm [[$block findInst r_${index}_0] getITerms] {
-    if {[$iterm isOutputSignal]} { set net [$iterm getNet] }
-  }
   for {set stage 0} {$stage < $count - 1} {incr stage} {
     set name w_${index}_$stage
     lappend nets $name
@@ -127,22 +126,27 @@ set_input_delay 0 -clock virtual [all_inputs]
 set_input_transition 20 [all_inputs]
 set_output_delay 0 -clock virtual [all_outputs]
 set_load 2 [all_outputs]
-set report [open $build/wire_delay.txt w]
-puts $report [format "%-10s %-6s %-22s %5s %9s %9s" direction layers repeater step ps_100um slew_ps]
+set delays [dict create]
+set slews [dict create]
 set index 0
 foreach chain $chains {
-  lassign $chain direction layers repeater step
+  lassign $chain direction layers repeater step bit
   set count [expr {int($chain_length / $step) + 1}]
   set first [sta::vertex_worst_arrival_path [lindex [[get_pins r_${index}_0/A] vertices] 0] max]
   set last [sta::vertex_worst_arrival_path [lindex [[get_pins r_${index}_[expr {$count - 1}]/A] vertices] 0] max]
-  set span [expr {($count - 1) * $step}]
-  set delay [expr {[$last arrival] - [$first arrival]}]
-  set slew 0.0
+  set key [list $direction $layers $repeater $step]
+  dict lappend delays $key [expr {[sta::time_sta_ui [expr {[$last arrival] - [$first arrival]}]] * 100.0 / (($count - 1) * $step)}]
   for {set stage 1} {$stage < $count} {incr stage} {
-    set slew [expr {max($slew, [get_property [get_pins r_${index}_$stage/A] slew_max])}]
+    dict lappend slews $key [get_property [get_pins r_${index}_$stage/A] slew_max]
   }
-  puts $report [format "%-10s %-6s %-22s %5d %9.1f %9.1f" $direction $layers $repeater $step \
-    [expr {[sta::time_sta_ui $delay] * 100.0 / $span}] $slew]
   incr index
+}
+
+# mean over the bus, and its worst slew
+set report [open $build/wire_delay.txt w]
+puts $report [format "%-10s %-6s %-22s %5s %9s %9s" direction layers repeater step ps_100um slew_ps]
+dict for {key values} $delays {
+  puts $report [format "%-10s %-6s %-22s %5d %9.1f %9.1f" {*}$key \
+    [expr {[tcl::mathop::+ {*}$values] / [llength $values]}] [tcl::mathfunc::max {*}[dict get $slews $key]]]
 }
 close $report

@@ -41,31 +41,34 @@ set scan_local_share 0.5
 set place_density 0.60
 
 # Regions by the pins: name, the ports whose pins the region faces, and the
-# instances kept in it (names without escapes). Each port's placement queue,
-# reservation counters and header ready stand beside its pins, so that valid,
-# ready and the output reach them within the port budget. A region reaches
-# into the core as far as its cells need at region_use, and at least
-# region_min_depth.
+# instances kept in it (names without escapes). Each port's capture registers,
+# ready, reservation counters, leave strobe and placement queue with its output
+# stage stand beside its pins, so that every input pin reaches its register
+# within the port budget. A region reaches into the core as far as its cells
+# need at region_use, and at least region_min_depth.
 set region_use 0.5
 set region_min_depth 4.0
 set pin_regions {}
 for {set port 0} {$port < 8} {incr port} {
   set bay [format {g_bay\[%d\].u_bay} $port]
   lappend pin_regions [list bay$port [list hdr${port}_* plc${port}_*] [list \
-    $bay.u_queue.* $bay.accepted* $bay.left* $bay.held* $bay.ready_*]]
+    $bay.u_queue.* $bay.hdr_*_q* $bay.reserved* $bay.held* $bay.plc_*_q*]]
 }
-# the completion leave strobe for the counters is taken at the completion pins
-lappend pin_regions [list completion [list cpl_*] [list cpl_leave* cpl_code*]]
+# The posting capture registers and the completion output stage, with the
+# completion leave strobe for the counters, share one region, since the two
+# ports' pins interleave on the east edge.
+lappend pin_regions [list host [list post_* cpl_*] [list u_post.post_*_q* cpl_leave* cpl_code* u_cpl.*.g_output.*]]
+# and the spray request, weight and grant registers at theirs
+lappend pin_regions [list spray [list spray_*] [list u_spray.spray_*_q* u_spray.u_queue.*]]
 
-# The header buffers' heads and control stand against the bay's east edge,
-# centred on the spine, where the X1 arbiters compute their pops. The
-# region is spine_height tall and as deep as its cells need.
+# The header buffers stand against the bay's east edge, centred on the spine,
+# where the X1 arbiters compute their pops. The region is spine_height tall
+# and as deep as its cells need.
 set x1_regions {}
 set x1_members {}
 for {set port 0} {$port < 8} {incr port} {
   set bay [format {g_bay\[%d\].u_bay} $port]
-  lappend x1_members $bay.head_* $bay.behind_* $bay.read_slot* $bay.write_slot* \
-    $bay.pop_seen* $bay.u_head_gate.*
+  lappend x1_members $bay.u_buffer.* $bay.pop_seen*
 }
 lappend x1_regions [list x1 $x1_members]
 
@@ -73,25 +76,43 @@ lappend x1_regions [list x1 $x1_members]
 # edge, which leaves a routing channel at the corner of the first slice.
 set south_corner_channel 12.0
 
-# nets into the slices are repeated on the upper layers, with LVT buffers
+# Nets into the slices run on the upper layers with an LVT repeater at least
+# every 150 um, about 32 ps a 100 um and 64 ps of slew at SS on M4-M5 and
+# M6-M7 alike (make wire-figures). Longer steps are hardly faster and break
+# the 110 ps slew margin at 200 um.
 set block_net_layers M4-M7
 set block_net_max_pins 12
 set spine_buffer BUFx6f_ASAP7_75t_L
-# and so are the header inputs, which run from their pins to the buffer heads
-# by the arbiters, and the completion strobe for the counters
-set fast_ports {hdr*_valid hdr*_data*}
-set fast_cells {cpl_leave* cpl_code*}
+set repeater_step 150.0
+# and so are the captured headers, which run from their registers at the
+# pins to the buffers by the arbiters, and the leave strobes for the counters
+set fast_cells {g_bay*.u_bay.hdr_valid_q* g_bay*.u_bay.hdr_data_q* g_bay*.u_bay.plc_leave_q* g_bay*.u_bay.plc_code_q* cpl_leave* cpl_code*}
 
 # clock tree: a trunk by hand from the clock pin to the spine centre, with a
 # repeater every trunk_step, and the tree from there
 set clock_port clk
 set clock_buffers {BUFx12f_ASAP7_75t_SL}
 set clock_root_buffer BUFx16f_ASAP7_75t_SL
+# The trunk takes M6-M7 with a repeater every 100 um, 33 ps a 100 um at SS
+# (make wire-figures). Steps of 150 um read 49 ps of slew on the empty die
+# but 89 ps in the routed top, beside its straps, against the 60 ps limit.
 set trunk_buffer BUFx16f_ASAP7_75t_SL
 set trunk_step 100.0
+set trunk_layers M6-M7
 set clock_tree_options {}
 
-# port buffers and hold repair of the input paths, SLVT only
+# data nets repaired to 110 ps of the 140 ps limit, as in the slice
+set slew_margin 21
+
+# Hold margin: the 5 ps that B0 adds, and 5 ps for the flow's hold slack over
+# sign-off's, measured in the slice (4.8 ps at most in route-2)
+set hold_margin 10
+# the delay cells with the most delay per area at FF
+set hold_cells {HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+
+# port buffers and registers, and hold repair of the port paths, SLVT only
 set port_buffer_cell BUFx4f_ASAP7_75t_SL
+set port_register_flavour SL
+set output_hold_last 1
 set input_hold_cells {HB1xp67_ASAP7_75t_SL HB2xp67_ASAP7_75t_SL HB3xp67_ASAP7_75t_SL HB4xp67_ASAP7_75t_SL}
 set input_hold_barred {*_ASAP7_75t_R *_ASAP7_75t_L}
