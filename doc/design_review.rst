@@ -5,7 +5,9 @@ The plan was reviewed before design work by readers who had no part in it.
 Each finding below was shown with a concrete failing case and has been fixed
 in the plan and in this specification. The last column names the bench run
 (``bench:level:run``), model or flow run that covers the finding. A second
-reading of the plan later added S1 and S2.
+reading of the plan later added S1 and S2. The input capture at the top's
+pins, which followed the first full pass, was read the same way against the
+requirements and the changed specification, and gave T1 to T3.
 
 .. list-table::
    :header-rows: 1
@@ -144,3 +146,29 @@ reading of the plan later added S1 and S2.
      - Output ``ring_out_live`` is low while the node is in reset; the
        upstream node holds its frames until it rises.
      - ``bench:msr_top:resets``
+   * - T1
+     - Port 0 with all 14 placement entries reserved: a record leaves at
+       cycle 176, ``hdr0_ready`` is low at 177 and high at 178, and a header
+       is taken at 178. The bench still expects ready in the cycle after the
+       leave, so ``plc_hold`` fails although the design follows the
+       interface (a freed entry takes a header at N + 2 at the earliest).
+     - medium
+     - The bench's check expects ready exactly two cycles after the leave,
+       and its messages print the queue depth from the package.
+     - ``bench:msr_top:plc_hold``
+   * - T2
+     - The README's status table still gives an idle latency of 10 cycles
+       and the old freeze commit, where the workload run reports 11.
+     - low
+     - README and run table updated with the change.
+     - ``bench:msr_top:workload`` (``placement_latency_cycles``)
+   * - T3
+     - The spray request, weight and grant registers have no region beside
+       their north-edge pins, though the spray budget (260 ps) is the
+       tightest, and the interface says that valid inputs reach their
+       registers "before any logic" where each passes an AND with the
+       registered ready.
+     - low
+     - A spray region on the north pins (the region script now takes every
+       edge), and the interface's wording.
+     - top placement and sign-off setup on the ``spray_*`` inputs

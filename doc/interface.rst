@@ -458,8 +458,9 @@ edges late, so a request is taken at edge N only if a weight sampled at edge
 N - 2 is not zero.
 
 Every ready of the top and every ``plcP_valid``, ``cpl_valid`` and
-``spray_gnt_valid`` is the output of a flip-flop. The valid and data inputs of
-the ``clk`` ports and ``spray_weight`` go into registers before any logic, and
+``spray_gnt_valid`` is the output of a flip-flop. The data inputs of the ``clk``
+ports and ``spray_weight`` go straight into registers, and each valid input
+passes only an AND with its port's registered ready on the way. The inputs
 ``plcP_ready``, ``cpl_ready`` and ``spray_gnt_ready`` reach only the output
 stage of their port.
 

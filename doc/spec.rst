@@ -210,14 +210,17 @@ Port registers
 
 Every data input of the top (``hdrP_valid``, ``hdrP_data``, ``post_valid``,
 ``post_data``, ``spray_req_valid``, ``spray_req_data`` and ``spray_weight``)
-goes into a plain register beside its pins before any logic. A valid register
+goes into a plain register beside its pins. A valid register
 takes the valid qualified by the registered ready, so it marks a transfer, and
 is reset with its column. The data registers take their pins at every edge and
 have no reset. Every ready input (``plcP_ready``, ``cpl_ready``,
 ``spray_gnt_ready``) reaches only a two-entry output stage beside its pins
-(output register and one spare entry, whose valid and data registers are the
-port's outputs) and, at the placement and completion ports, the leave strobe
-for the counters. The stage offers room to the logic behind it from a
+(two data slots, a read pointer that selects the slot at the data output,
+and registered valid and ready) and, at the placement and completion ports,
+the leave strobe for the counters. The ready pin reaches only the stage's
+count, pointers, valid and room registers, since a trial top (place-11)
+missed setup by 46 ps at SS from the ready pins to a select across the
+whole output word. The stage offers room to the logic behind it from a
 register.
 
 The capture registers are needed because the input window is short. Of the
@@ -483,7 +486,7 @@ The layer pair changes the delay by less than 2 ps a 100 um, and a larger
 repeater gains about 1 ps, so the spine's data nets keep the upper layers
 with a BUFx6f LVT repeater at least every 150 um. Steps of 200 um gain 1 ps a
 100 um but come close to the 110 ps slew margin. The clock trunk takes
-BUFx16f SLVT every 100 um on M6-M7. A trial top (route-3) with 150 um trunk
+BUFx16f SLVT every 100 um on M6-M7. A trial top (route-4) with 150 um trunk
 steps read 89 ps of slew at a trunk input, against the 60 ps clock limit,
 because the routed trunk runs beside the top's straps and jogs between M6
 and M7, which the empty die does not have. A wider wire was not an option: the router draws a wide
@@ -493,8 +496,11 @@ every 50 um, and X2 took 95 ps of clock-to-output and 344 ps of wire to the
 far column (81 ps a 100 um). Hold on crossbar paths is repaired with delay on the
 short branch, never at an endpoint that also limits setup. Every SRAM input
 needs hold repair, because the macros ask 50 ps of hold and a flop's
-clock-to-output at FF is shorter. A0 repairs hold with a 15 ps margin
-(review finding R11).
+clock-to-output at FF is shorter. A0 repairs hold with a margin of the 5 ps
+that B0 adds and the measured excess of the flow's hold slack over sign-off's
+(review finding R11): 10 ps in the slice and 15 ps at the top. The memories
+are clocked ahead of their slice's registers, within the skew limit, so that
+part of their hold comes from the clock.
 
 B0
 --

@@ -12,49 +12,52 @@ module msr_top_output #(
   input  logic             out_ready
 );
 
-  logic             spare_valid;
-  logic [WIDTH-1:0] spare_data;
   logic             push;
-  logic             spare_kept;
-  logic             spare_clk;
+  logic             pop;
+  logic             read_slot;
+  logic             write_slot;
+  logic [1:0]       held;
+  logic [1:0]       held_next;
 
   assign push = in_valid & in_ready;
+  assign pop = out_valid & out_ready;
+  assign held_next = held + 2'(push) - 2'(pop);
 
-  // the spare holds a record while the output waits with a record of its own
-  assign spare_kept = spare_valid | (push & out_valid);
-
-  // The ready pin reaches only these three registers and the output data, which
-  // all stand beside the pins.
+  // The ready pin reaches only these five registers. The data stays in its
+  // slot and the read pointer selects it, so no data register waits on the
+  // pin, whose window is too short for a select across the whole word.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      held <= '0;
+      read_slot <= 1'b0;
+      write_slot <= 1'b0;
       out_valid <= 1'b0;
-      spare_valid <= 1'b0;
       in_ready <= 1'b0;
     end else begin
-      out_valid <= out_ready ? (spare_valid | push) : (out_valid | push);
-      spare_valid <= ~out_ready & spare_kept;
-      in_ready <= out_ready | ~spare_kept;
+      held <= held_next;
+      read_slot <= read_slot ^ pop;
+      write_slot <= write_slot ^ push;
+      out_valid <= (held_next != 2'd0);
+      in_ready <= (held_next != 2'd2);
     end
   end
 
-  // The output register holds through a select on the plain clock. A clock gate
-  // would take ready at its enable, against a clock that arrives early.
-  always_ff @(posedge clk) begin
-    if (out_ready | ~out_valid) begin
-      out_data <= spare_valid ? spare_data : in_data;
+  for (genvar i = 0; i < 2; i++) begin : g_slot
+    logic             slot_clk;
+    logic [WIDTH-1:0] slot_q;
+
+    msr_icg u_gate (
+      .clk         (clk),
+      .enable      (push & (write_slot == 1'(i))),
+      .test_enable (scan_en),
+      .gated_clk   (slot_clk)
+    );
+
+    always_ff @(posedge slot_clk) begin
+      slot_q <= in_data;
     end
   end
 
-  // the spare is empty while in_ready is high, so it may take the input in every such cycle
-  msr_icg u_spare_gate (
-    .clk         (clk),
-    .enable      (in_ready & out_valid),
-    .test_enable (scan_en),
-    .gated_clk   (spare_clk)
-  );
-
-  always_ff @(posedge spare_clk) begin
-    spare_data <= in_data;
-  end
+  assign out_data = read_slot ? g_slot[1].slot_q : g_slot[0].slot_q;
 
 endmodule
