@@ -5,6 +5,11 @@
   localparam int COMPLETE = 3;
   localparam int REJECT = 4;
 
+  // placement queue and latency
+  localparam int PLC_QUEUE_ENTRIES = 14;
+  localparam int PLC_LATENCY = 11;
+  localparam int PLC_LATENCY_LIMIT = 13;
+
   // headers accepted and not yet answered, per port and lane, in acceptance order
   typedef struct packed {
     logic [127:0] data;
@@ -44,6 +49,8 @@
   // a one-cycle plc_ready asked for by a test, and the cycle at which it was driven
   logic [7:0] plc_pulse = '0;
   longint plc_pulse_at [8] = '{default: -10};
+  // the last edge at which a record of an accepted header left each port
+  longint plc_left_at [8] = '{default: -10};
   int cpl_ready_pct = 0;
   int gnt_ready_pct = 0;
   longint post_seq = 0;
@@ -117,8 +124,8 @@
   gnt_exp_t gnt_exp [$];
   logic [7:0] spray_credit [8] = '{default: '0};
   int spray_prev = 0;
-  int weight_zero_age = 0;
-  int weight_live_age = 0;
+  // every weight zero at the previous edge and the one before it
+  logic [1:0] weight_zero_seen = '0;
   int gnt_idle_age = 0;
   int grants [8] = '{default: 0};
   int zero_weight_accepts = 0;
@@ -166,6 +173,7 @@
   // measurements
   bit measure_latency = 0;
   int latency_max = 0;
+  int latency_min = 0;
   logic [57:0] watch_handle = '1;
   int watch_latency = -1;
   int rate_lane = 0;
@@ -511,6 +519,7 @@
         x.state = LIVE;
         msgs[id] = x;
         gen_resolved(id);
+        x = msgs[id];
       end
       if (x.state != LIVE) begin
         expected = miss_rec;
@@ -565,11 +574,13 @@
     end
     e = pending_hdr[port][lane].pop_front();
     outstanding[port]--;
+    plc_left_at[port] = cycle;
     if (f_handle(e.data) == watch_handle) watch_latency = int'(cycle - longint'(e.accepted)) - 1;
     if (measure_latency) begin
       int latency;
       latency = int'(cycle - longint'(e.accepted)) - 1;
       if (latency > latency_max) latency_max = latency;
+      if (latency < latency_min) latency_min = latency;
     end
     if (case_mode && !e.lossy) begin
       case_plc[port].push_back(rec);
@@ -599,6 +610,7 @@
         pending_hdr[p][l] = {};
       end
       outstanding[p] = 0;
+      plc_left_at[p] = -10;
     end
     foreach (gnt_exp[i]) lossy_tags.push_back(gnt_exp[i].data[31:0]);
     for (int l = 0; l < lane_count; l++) begin
@@ -639,7 +651,8 @@
   function automatic void check_core_outputs();
     bit k0, b0, k1, b1, k2, b2;
     if (!judge_core) return;
-    if (core_low_age >= 8 || (core_low_age == 0 && core_high_age <= 3 && last_low_len >= 8)) begin
+    // readies and valids fall within 6 cycles of the reset input, which may fall just before an edge
+    if (core_low_age >= 7 || (core_low_age == 0 && core_high_age <= 3 && last_low_len >= 8)) begin
       if (hdr_ready != 0 || post_ready || spray_req_ready)
         fail($sformatf("ready high in core reset: hdr %b post %b spray %b", hdr_ready, post_ready, spray_req_ready));
       if (plc_valid != 0 || cpl_valid || spray_gnt_valid)
@@ -674,8 +687,10 @@
     k2 = ctrl_known(2, b2);
     for (int p = 0; p < port_count; p++) begin
       if (hdr_ready[p]) begin
-        if (outstanding[p] >= PORT_QUEUE_DEPTH)
-          fail($sformatf("hdr%0d ready with %0d placements outstanding", p, outstanding[p]));
+        // the ready sees a record that left at the previous edge one cycle late, so that entry is still taken
+        if (outstanding[p] + int'(plc_left_at[p] == cycle - 1) >= PLC_QUEUE_ENTRIES)
+          fail($sformatf("hdr%0d ready with %0d placements outstanding and %0d left at the previous edge", p,
+                         outstanding[p], int'(plc_left_at[p] == cycle - 1)));
         if (k0 && !b0) fail($sformatf("hdr%0d ready while CTRL bit 0 is clear", p));
       end else if (core_high_age >= 9 && k0 && b0 && idle_age[p] >= 3) begin
         fail($sformatf("hdr%0d not ready on an idle port", p));
@@ -688,20 +703,20 @@
     end
     if (spray_req_ready) begin
       if (k2 && !b2) fail("spray request ready while CTRL bit 2 is clear");
-      if (weight_zero_age >= 3) fail("spray request ready while every weight is zero");
-    end else if (core_high_age >= 9 && k2 && b2 && weight_live_age >= 3 && gnt_idle_age >= 3) begin
+      if (weight_zero_seen[1]) fail("spray request ready two edges after every weight was sampled zero");
+    end else if (core_high_age >= 9 && k2 && b2 && !weight_zero_seen[1] && gnt_idle_age >= 3) begin
       fail("spray request not ready with the grant path idle");
     end
   endfunction
 
-  // a record that leaves a full placement queue frees an entry for the next edge
+  // a record that leaves a full placement queue at edge N frees its entry for a header at edge N + 2
   function automatic void check_pulses();
     if (!judge_core || core_low_age > 0) return;
     for (int p = 0; p < port_count; p++) begin
       if (cycle == plc_pulse_at[p] + 1 && !(plc_valid[p] && plc_ready[p]))
         fail($sformatf("bench: no plc%0d record left on the ready pulse", p));
-      if (cycle == plc_pulse_at[p] + 2 && !hdr_ready[p])
-        fail($sformatf("hdr%0d not ready in the cycle after a record left its full placement queue", p));
+      if (cycle == plc_pulse_at[p] + 3 && !hdr_ready[p])
+        fail($sformatf("hdr%0d not ready two edges after a record left its full placement queue", p));
     end
   endfunction
 
@@ -773,16 +788,22 @@
     end
     if (post_valid && post_ready && post_q.size() > 0) begin
       post_item_t item;
+      int id;
+      inst_t x;
       item = post_q.pop_front();
       post_seq++;
       last_post_at = cycle;
+      id = int'(item.message) - 1;
       if (!case_mode && core_low_age == 0) begin
         if (item.code != 0) begin
+          // a freed slot takes this posting as a new message, and no reject follows
+          if (id >= 0 && item.code == CPL_REJECT_DUPLICATE) begin
+            x = msgs[id];
+            if (x.state == FREED)
+              fail($sformatf("bench: duplicate posting of %h/%h taken after its message completed", x.conn, x.msg));
+          end
           expect_reject(item.data, item.code, post_seq);
-        end else if (item.message != 0) begin
-          int id;
-          inst_t x;
-          id = int'(item.message) - 1;
+        end else if (id >= 0) begin
           x = msgs[id];
           x.seq = post_seq;
           msgs[id] = x;
@@ -798,8 +819,9 @@
       if (core_low_age > 0) begin
         lossy_tags.push_back(tag);
       end else begin
-        // Ready is a flop, so a request can be taken at the edge at which every weight falls to zero.
-        // Its credits reload to zero and no port is named, so the grant's port is not judged.
+        // The ready follows the weights two edges late, so a request can be taken at the first two edges at
+        // which every weight is zero. Its credits reload to zero and no port is named, so the grant's port is
+        // not judged.
         pick = spray_select(spray_weight);
         if (pick < 0) zero_weight_accepts++;
         g.any_port = pick < 0;
@@ -896,8 +918,7 @@
 
     for (int p = 0; p < port_count; p++) idle_age[p] = (outstanding[p] == 0) ? idle_age[p] + 1 : 0;
     gnt_idle_age = (gnt_exp.size() == 0) ? gnt_idle_age + 1 : 0;
-    weight_zero_age = (spray_weight == 0) ? weight_zero_age + 1 : 0;
-    weight_live_age = (spray_weight != 0) ? weight_live_age + 1 : 0;
+    weight_zero_seen = {weight_zero_seen[0], spray_weight == 0};
     if (cycle % 512 == 0) begin
       cpl_prune();
       hist_prune();

@@ -215,6 +215,8 @@
       ids[s] = post_message(lane, 5, s, 8'd31, 1'b0, 1'b0, fresh_name(lane, 5));
     end
     wait_quiet(2000, "latency postings");
+    latency_max = 0;
+    latency_min = 1000;
     measure_latency = 1'b1;
     for (int p = 0; p < port_count; p++)
       for (int k = 0; k < 2; k++) begin
@@ -224,7 +226,11 @@
       end
     measure_latency = 1'b0;
     $display("FIGURE placement_latency_cycles %0d", latency_max);
-    if (latency_max > 13) fail($sformatf("placement latency %0d cycles, the limit is 13", latency_max));
+    if (latency_max > PLC_LATENCY_LIMIT)
+      fail($sformatf("placement latency %0d cycles, the limit is %0d", latency_max, PLC_LATENCY_LIMIT));
+    if (latency_min != PLC_LATENCY || latency_max != PLC_LATENCY)
+      fail($sformatf("placement latency %0d to %0d cycles on the idle block, expected %0d", latency_min, latency_max,
+                     PLC_LATENCY));
 
     // lane rate: every header input offers headers of one lane, runs of 256 of one message
     lane = 11;
@@ -305,9 +311,9 @@
       end
     plc_ready_pct[3] = 0;
     start = cycle;
-    while (outstanding[3] < PORT_QUEUE_DEPTH && cycle - start <= 200) @(posedge clk);
-    if (outstanding[3] != PORT_QUEUE_DEPTH)
-      fail($sformatf("port 3 took %0d headers with plc3_ready low, expected 12", outstanding[3]));
+    while (outstanding[3] < PLC_QUEUE_ENTRIES && cycle - start <= 200) @(posedge clk);
+    if (outstanding[3] != PLC_QUEUE_ENTRIES)
+      fail($sformatf("port 3 took %0d headers with plc3_ready low, expected %0d", outstanding[3], PLC_QUEUE_ENTRIES));
     clocks(20);
     hold_port = 3;
     hold_check = 1'b1;
@@ -320,7 +326,7 @@
     for (int p = 0; p < port_count; p++) begin
       plc_ready_pct[p] = 0;
       /*verilator unroll_disable*/
-      for (int k = 0; k < PORT_QUEUE_DEPTH + 2; k++) begin
+      for (int k = 0; k < PLC_QUEUE_ENTRIES + 2; k++) begin
         logic [37:0] name;
         name = fresh_name(below(16), below(64));
         push_header(p, make_hdr(name[37:14], name[13:0], 8'(k), fresh_key(), fresh_handle()), -1);
@@ -330,14 +336,15 @@
     while (cycle - start <= 300) begin
       bit all_full;
       all_full = 1'b1;
-      for (int p = 0; p < port_count; p++) if (outstanding[p] != PORT_QUEUE_DEPTH) all_full = 1'b0;
+      for (int p = 0; p < port_count; p++) if (outstanding[p] != PLC_QUEUE_ENTRIES) all_full = 1'b0;
       if (all_full) break;
       @(posedge clk);
     end
     clocks(40);
     for (int p = 0; p < port_count; p++) begin
-      if (outstanding[p] != PORT_QUEUE_DEPTH || hdr_q[p].size() != 2)
-        fail($sformatf("port %0d took %0d headers with plc%0d_ready low, expected 12", p, outstanding[p], p));
+      if (outstanding[p] != PLC_QUEUE_ENTRIES || hdr_q[p].size() != 2)
+        fail($sformatf("port %0d took %0d headers with plc%0d_ready low, expected %0d", p, outstanding[p], p,
+                       PLC_QUEUE_ENTRIES));
       plc_pulse[p] = 1'b1;
       clocks(4);
     end
@@ -529,7 +536,7 @@
     end
     set_weights(random_weights(0));
     wait_quiet(500, "weights fallen to zero");
-    if (zero_weight_accepts == 0) fail("bench: no request taken at the edge at which every weight fell to zero");
+    if (zero_weight_accepts == 0) fail("bench: no request taken while every weight was zero");
 
     // CTRL bit 2 clear stops the requests
     gnt_ready_pct = 100;

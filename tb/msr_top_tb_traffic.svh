@@ -77,7 +77,7 @@
     post_q.push_back(item);
     item.data = random_post(name, random_last());
     item.code = CPL_REJECT_DUPLICATE;
-    item.message = '0;
+    item.message = 32'(id + 1);
     post_q.push_back(item);
     set_unresolved[lane][set]++;
     if (driven) gen_active[port].push_back(id);
@@ -100,7 +100,7 @@
     x = msgs[id];
     item.data = random_post({x.conn, x.msg}, random_last());
     item.code = CPL_REJECT_DUPLICATE;
-    item.message = '0;
+    item.message = 32'(id + 1);
     post_q.push_back(item);
     set_unresolved[x.lane][x.set]++;
   endfunction
