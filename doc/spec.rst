@@ -29,8 +29,9 @@ Levels
        distribution, completion collection, the spray selector, the ring
        node, the reset tree, and the eight slices.
 
-The plan sizes the block at 36,000 instances per slice and 34,000 at the top,
-322,000 in all, with 128 SRAM macros. The slice has a parameter ``LANES``
+The plan estimates the block at 36,000 instances per slice and 34,000 at the
+top, 322,000 in all, with 128 SRAM macros. The estimate is not a limit; the
+placed and routed counts stand in the README's status table. The slice has a parameter ``LANES``
 (accepted 1 to 2, set to 2); the top instantiates the slices without
 overriding it.
 
@@ -365,7 +366,18 @@ centre. Lane 0 takes the west half and lane 1 the east half, mirrored. In
 each lane the four bitmap macros stand in two facing pairs with the merge
 logic between them, the context macros beside them, and the tag macros
 nearest the header pins. Every macro is oriented with its pins towards the
-logic it serves. Slice utilisation is 62%, and channels are at most 12 um.
+logic it serves. Channels are at most 12 um.
+
+Slice utilisation is 62% of the core by the routed cells and macros, within
+2 points. The clock tree, port buffers and hold repair add cells after the
+floorplan, so the core is sized for 1.22 times the synthesised cell area
+after the scan swap (route-2 grew by 1.249 with 8.25% of its area in hold
+buffers; route-3 measured 1.215). The tolerance is that growth's spread
+between runs, about 3% of the cell area or 1.5 points, with half a point for
+the floorplan's rounding to rows and sites. The die lies within the
+specification's window of 14,200 to 15,300 um2. The top follows from the
+slice: two rows of four slices with 10 um channels on a 95 um spine, east
+of the port bay, about 2:1 and within 235,000 um2.
 
 Clock tree
 ----------

@@ -82,7 +82,7 @@ if {[info exists x1_regions]} {
     lassign $entry name patterns
     lassign [region_members $patterns] members area
     if {![llength $members]} { error "region $name has no instances" }
-    set depth [dbu [expr {max($area / $region_use / $spine_height, $region_min_depth)}]]
+    set depth [dbu [expr {max($area / $x1_region_use / $spine_height, $region_min_depth)}]]
     make_region $name [list [expr {$bay_east - $depth}] [expr {$middle - $half}] $bay_east [expr {$middle + $half}]] $members $area
   }
 }

@@ -63,7 +63,10 @@ lappend pin_regions [list spray [list spray_*] [list u_spray.spray_*_q* u_spray.
 
 # The header buffers stand against the bay's east edge, centred on the spine,
 # where the X1 arbiters compute their pops. The region is spine_height tall
-# and as deep as its cells need.
+# and as deep as its cells need at x1_region_use. At 0.5 the four-entry
+# buffers left 2 tracks of overflow on M6 at the region's east edge, where
+# the spine wires leave it (route-6).
+set x1_region_use 0.4
 set x1_regions {}
 set x1_members {}
 for {set port 0} {$port < 8} {incr port} {
@@ -100,6 +103,11 @@ set trunk_buffer BUFx16f_ASAP7_75t_SL
 set trunk_step 100.0
 set trunk_layers M6-M7
 set clock_tree_options {}
+
+# The registers of these regions are clocked at the mean arrival, by clock
+# buffers in front of them (flow/scripts/port_skew.tcl).
+set port_register_lag_regions {bay0 bay1 bay2 bay3 bay4 bay5 bay6 bay7 host spray}
+set port_register_lag_buffer BUFx4f_ASAP7_75t_SL
 
 # data nets repaired to 110 ps of the 140 ps limit, as in the slice
 set slew_margin 21
