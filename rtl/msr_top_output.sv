@@ -13,22 +13,19 @@ module msr_top_output #(
 );
 
   logic             push;
+  logic             pop;
   logic             read_slot;
   logic             write_slot;
   logic [1:0]       held;
-  logic [1:0]       held_taken;
-  logic [1:0]       held_kept;
+  logic [1:0]       held_next;
 
   assign push = in_valid & in_ready;
+  assign pop = out_valid & out_ready;
+  assign held_next = held + 2'(push) - 2'(pop);
 
-  // the count after this edge if the output is taken, and if it is not
-  assign held_taken = held + 2'(push) - 2'(out_valid);
-  assign held_kept = held + 2'(push);
-
-  // The ready pin reaches only these five registers, and only as the select
-  // between next values that the registers work out ahead. The data stays
-  // in its slot and the read pointer selects it, so no data register waits
-  // on the pin, whose window is too short for a select across the whole word.
+  // The ready pin reaches only these five registers. The data stays in its
+  // slot and the read pointer selects it, so no data register waits on the
+  // pin, whose window is too short for a select across the whole word.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       held <= '0;
@@ -37,11 +34,11 @@ module msr_top_output #(
       out_valid <= 1'b0;
       in_ready <= 1'b0;
     end else begin
-      held <= out_ready ? held_taken : held_kept;
-      read_slot <= out_ready ? (read_slot ^ out_valid) : read_slot;
+      held <= held_next;
+      read_slot <= read_slot ^ pop;
       write_slot <= write_slot ^ push;
-      out_valid <= out_ready ? (held_taken != 2'd0) : (held_kept != 2'd0);
-      in_ready <= out_ready ? (held_taken != 2'd2) : (held_kept != 2'd2);
+      out_valid <= (held_next != 2'd0);
+      in_ready <= (held_next != 2'd2);
     end
   end
 
