@@ -87,8 +87,7 @@ $(eval $(call layout_stage,msr_top,floorplan,$(TOP_BUILD)/synth/msr_top.v,$(SLIC
 $(eval $(call layout_stage,msr_top,pdn,$(TOP_BUILD)/floorplan.odb))
 $(eval $(call layout_stage,msr_top,scan,$(TOP_BUILD)/pdn.odb))
 $(eval $(call layout_stage,msr_top,place,$(TOP_BUILD)/scan.odb))
-$(eval $(call layout_stage,msr_top,cts,$(TOP_BUILD)/place.odb,$(ROUTE_HELPERS) flow/scripts/clock_tree.tcl flow/scripts/port_buffers.tcl flow/scripts/trunk_msr_top.tcl \
-  flow/scripts/port_skew.tcl))
+$(eval $(call layout_stage,msr_top,cts,$(TOP_BUILD)/place.odb,$(ROUTE_HELPERS) flow/scripts/clock_tree.tcl flow/scripts/port_buffers.tcl flow/scripts/trunk_msr_top.tcl))
 $(eval $(call layout_stage,msr_top,route,$(TOP_BUILD)/cts.odb,$(ROUTE_HELPERS)))
 $(eval $(call layout_stage,msr_top,final,$(TOP_BUILD)/route.odb,,finish))
 

@@ -60,16 +60,6 @@ dict for {lane entries} $lanes {
 }
 stage_summary tree
 
-# registers beside the pins at the mean arrival, and the budgets' reference
-# taken again from the tree as it now stands
-if {[info exists port_register_lag_regions]} {
-  source flow/scripts/port_skew.tcl
-  lag_port_registers $clock_port $port_register_lag_regions $port_register_lag_buffer 10.0 5
-  read_sdc $flow_sdc
-  estimate_parasitics -placement
-  stage_summary lagged
-}
-
 # repair at both corners, hold with margin
 tool_options
 repair_timing -setup -skip_last_gasp -skip_buffer_removal {*}[setup_margins]

@@ -69,12 +69,16 @@ set markers [route_in_detail]
 
 # Detailed routing leaves some data nets slower than the global route's
 # estimate (up to 152 ps against the 110 ps repair target in route-4), so
-# slew and hold are repaired once more on the extracted wires.
+# slew is repaired once more on the extracted wires.
 set rerouted 0
 if {$markers == 0 && [extract_or_estimate]} {
   source flow/scripts/route_repair.tcl
   set rerouted [repair_routed]
   set markers [route_in_detail]
+  # a route that ends with a few markers is taken up again from its wires
+  for {set call 1} {$call <= 2 && $markers > 0} {incr call} {
+    set markers [route_in_detail]
+  }
 }
 set antenna_nets [check_antennas -report_file $build/reports/antenna_route.rpt]
 

@@ -1,6 +1,6 @@
 # Repairs on the extracted wires of a routed level, as an ECO: data slew to
-# the settings' margin and hold at both corners, then only the new and
-# resized cells are legalised and only their nets are routed again.
+# the settings' margin, then only the new and resized cells are legalised and
+# only their nets are routed again.
 
 proc placement_state {} {
   set state [dict create]
@@ -26,15 +26,11 @@ proc repair_routed {} {
   set before [placement_state]
   set pins_before [net_pin_state]
 
-  # Slew to the margin, and hold only where it misses: the margins were
-  # met on the global routes, and a second pass at margin moves thousands
-  # of cells for a few ps.
+  # Slew only: hold was repaired with its margin on the global routes, and a
+  # hold pass here changed 1,678 nets of the top and left 11 shorts in its
+  # densest corner (route-6).
   global_route -start_incremental
   tool_options
-  repair_design {*}[design_margins]
-  unset_dont_use $::hold_cells
-  repair_timing -hold -hold_margin 0
-  set_dont_use $::dont_use
   repair_design {*}[design_margins]
 
   # only cells that are new or changed may move

@@ -60,9 +60,12 @@ proc route_overflow {file} {
   return $overflow
 }
 
+# A level may let detailed routing take a few tracks of overflow
+# (overflow_allowed in its settings); the router's markers still count.
 proc check_overflow {file} {
   set overflow [route_overflow $file]
-  if {$overflow > 0} {
+  set allowed [expr {[info exists ::overflow_allowed] ? $::overflow_allowed : 0}]
+  if {$overflow > $allowed} {
     error "the global route leaves an overflow of $overflow tracks, see $file"
   }
   return $overflow

@@ -17,6 +17,10 @@ set pin_layer_horizontal M4
 # routing
 set min_layer M2
 set max_layer M7
+# The first global route leaves 1 to 3 tracks of overflow where the spine's
+# wires turn into the bay beside the first slices' corners (route-6,
+# place-12, place-13); detailed routing cleared it with no marker in route-6.
+set overflow_allowed 5
 
 # power grid
 set rail_width 0.018
@@ -103,11 +107,6 @@ set trunk_buffer BUFx16f_ASAP7_75t_SL
 set trunk_step 100.0
 set trunk_layers M6-M7
 set clock_tree_options {}
-
-# The registers of these regions are clocked at the mean arrival, by clock
-# buffers in front of them (flow/scripts/port_skew.tcl).
-set port_register_lag_regions {bay0 bay1 bay2 bay3 bay4 bay5 bay6 bay7 host spray}
-set port_register_lag_buffer BUFx4f_ASAP7_75t_SL
 
 # data nets repaired to 110 ps of the 140 ps limit, as in the slice
 set slew_margin 21
