@@ -1,0 +1,79 @@
+The top's constraint audit (route-2)
+====================================
+
+The top's full sign-off run of route-2 left ten checks unreported. Its
+audit of the shift mode's constraints, which the ``sdc``, ``constrained``
+and ``exceptions`` checks read, had run for over an hour when the record
+was written, and the functional mode's audit had not started.
+
+What takes the time
+-------------------
+
+The audit's script and its output file in the run's folder show the work.
+For every input port it searches the paths from that port
+(``find_timing_paths -from``), once with the exceptions held back and once
+with them applied, and it audits the two modes one after the other. The top
+has 2,325 input ports. By 05:36 the shift mode's second pass had reached
+826 of them, and a second top run of the same layout (audit of the
+functional mode alone, started 07:49) had done 364 ports of its first pass
+in 15 minutes.
+
+A session of the timer of our own, on the same layout, parasitics and
+shift-mode constraints, timed one search from a port:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 15 15 15
+
+   * - session
+     - hdr5_data[64] (ms)
+     - hdr5_data[65] (ms)
+     - post_data[3] (ms)
+   * - parasitics, derates, reconvergence pessimism removed (as sign-off)
+     - 2,693
+     - 3,785
+     - 2,678
+   * - the same without the six exceptions of the mode
+     - 2,515
+     - 1,912
+     - 2,507
+   * - the same with plain input delays, no reference pin
+     - 3,386
+     - 2,741
+     - 3,647
+   * - no derates
+     - 1,937
+     - 1,935
+     - 1,794
+   * - no reconvergence pessimism removal
+     - 320
+     - 360
+     - 395
+   * - no parasitics, as sign-off otherwise
+     - 619
+     - 714
+     - 673
+
+A search from a port costs 2.5 to 3.8 s whatever the project's constraints
+hold: neither the exceptions nor the budgets' reference pin change it. The
+cost is the timer's, in removing clock reconvergence pessimism on the
+extracted top, which sign-off needs. Two passes over 2,325 ports take
+3.2 to 4.9 hours a mode, and the two modes follow each other, so the top's
+constraint checks need 6.5 to 10 hours. The slice's audit, with about 440 ports
+and a quarter of the cells, takes under three minutes.
+
+What follows
+------------
+
+The top's configuration now gives the command ``patience = 8`` (8 hours for
+any one tool), and a run of the top's constraint checks has to start at
+least ten hours before its result is needed, with the layout frozen
+meanwhile. The route-2 audit runs of this session were stopped at 08:15,
+because neither mode could finish before the work had to land. The
+constraint checks of the top have therefore not reported on any layout of
+this revision. The same three checks pass on the slice, whose constraints
+are written the same way.
+
+Not run: the top's ``sdc``, ``constrained`` and ``exceptions`` checks in
+full. Not changed: the command, and the design, which needs every one of
+its ports.
