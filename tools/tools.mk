@@ -52,6 +52,16 @@ msr_top-equivalence: $(FLOW_BUILD_ROOT)/msr_top/$(EQUIV_STAGE).odb
 	  tools/eqcheck/run.sh msr_top \
 	  $(FLOW_BUILD_ROOT)/msr_top/$(EQUIV_STAGE).v $(FLOW_BUILD_ROOT)/msr_top/synth/stages $(FLOW_BUILD_ROOT)/msr_top/eqcheck $(MSR_RTL)
 
+# $(call prove_revision,TOP,NETLIST,START NETLIST,STAGES,WORK,BLACKBOXES,CLOCKS,BOX LIBS): a revision
+# made by ECO against the RTL, and register by register against the netlist
+# that it was edited from
+define prove_revision
+	SYNTH_LIBS="$(SYNTH_LIBS)" EQUIV_THREADS=$(FLOW_THREADS) EQUIV_BLACKBOXES="$6" EQUIV_CLOCKS="$7" \
+	  tools/eqcheck/run.sh $1 $2 $4 $5/rtl $(MSR_RTL)
+	SYNTH_LIBS="$(SYNTH_LIBS)" EQUIV_THREADS=$(FLOW_THREADS) EQUIV_CLOCKS="$7" \
+	  tools/eqcheck/netlists.sh $1 $3 $2 $5/start $8
+endef
+
 # four-state reset check of the top in the simulator
 .PHONY: xcheck
 xcheck:

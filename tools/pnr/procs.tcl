@@ -10,3 +10,9 @@ proc tree_limits {} {
 proc keep_on_layers {layers nets} {
   set_net_routing -layers $layers $nets
 }
+
+# Hold repair also pads ends that already meet the margin, which an ECO
+# must not pay for in added cells.
+proc eco_hold_options {} {
+  list -hold_missed_only
+}
