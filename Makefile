@@ -9,6 +9,7 @@ SIGNOFF_JOBS ?= 4
 
 include tools/tools.mk
 include flow/flow.mk
+include eco/eco.mk
 include scripts/targets/targets.mk
 -include model/model.mk
 
@@ -20,8 +21,10 @@ help:
 	@echo "make test-lanes1 slice bench at LANES = 1"
 	@echo "make flow-place  synthesis, floorplan, power grid, scan and placement at both levels"
 	@echo "make flow-route  the same, then clock tree, routing, GDS and the slice's views"
+	@echo "make eco         B0 by ECO on the routed A0 levels, with the count of edited cells"
+	@echo "make views       hand-off views of A0 and B0 at both levels into build/views"
 	@echo "make model       Murphi models of the message protocol and the lane pipeline"
-	@echo "make signoff     both levels to GDS, the sign-off command at each, then the own target scripts"
+	@echo "make signoff     A0 and B0 at both levels, the sign-off command at each, then the own target scripts"
 
 # lint
 .PHONY: lint
@@ -62,15 +65,22 @@ test-lanes1:
 
 comma := ,
 
-# sign-off: every level to GDS, the command on each, then the project's own
-# scripts for what the command does not measure
-.PHONY: signoff signoff-msr_slice signoff-msr_top
+# sign-off: every level to GDS, the command on each, A0 then B0, then the
+# project's own scripts for what the command does not measure
+.PHONY: signoff signoff-msr_slice signoff-msr_top signoff-msr_slice-b0 signoff-msr_top-b0
 signoff: flow-route
-	$(MAKE) signoff-msr_slice signoff-msr_top targets
+	$(MAKE) signoff-msr_slice signoff-msr_top
+	$(MAKE) eco
+	$(MAKE) signoff-msr_slice-b0 signoff-msr_top-b0
+	$(MAKE) targets
 signoff-msr_slice:
 	signoff run signoff/msr_slice.toml -j $(SIGNOFF_JOBS)
 signoff-msr_top:
 	signoff run signoff/msr_top.toml -j $(SIGNOFF_JOBS)
+signoff-msr_slice-b0:
+	signoff run signoff/msr_slice_b0.toml -j $(SIGNOFF_JOBS)
+signoff-msr_top-b0:
+	signoff run signoff/msr_top_b0.toml -j $(SIGNOFF_JOBS)
 
 # what CI runs
 .PHONY: ci

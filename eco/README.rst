@@ -1,0 +1,161 @@
+Revision B0
+===========
+
+B0 is A0's routed slice and top, closed again by ECO for the revised aging
+guidance: a hold uncertainty of 10 ps at SS and FF, and a data-net
+transition of at most 110 ps. Every other limit is A0's. The floorplan, the
+pins, the macros and the clock tree stay as A0 has them, and the RTL does
+not change. Cells may be resized or added, and the cells added and moved
+together must stay within 3% of the level's A0 instances. The slice is
+closed first, and the top is then repaired and timed on the B0 slice's
+views.
+
+A0 is still built by the flow as before. B0 reads whatever routed A0
+databases ``make`` has produced, so it follows A0 through a new outline or
+RTL without change.
+
+Constraints
+-----------
+
+``constraints/b0_limits.sdc`` holds the two figures. Each B0 constraint
+file (``LEVEL_b0_func.sdc``, ``LEVEL_b0_shift.sdc`` and the layout's
+``LEVEL_b0_flow.sdc``) sources A0's file of the same name and then
+``b0_limits.sdc``, so it differs from A0's in those figures alone. The
+slice's layout file also gives the scan inputs four cycles for setup, as
+A0's layout file gives ``scan_en``: the layout times them against the 460 ps
+input budget, which no sign-off mode applies to them, and that budget would
+otherwise keep hold repair off the chain heads.
+
+ECO stage
+---------
+
+``eco.tcl`` runs once for each level, with SS and FF loaded together, on
+A0's ``final.odb`` and its extracted ``route.spef``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 92
+
+   * - step
+     - work
+   * - 1
+     - the B0 figures checked in the constraints as read, then timing of A0
+       under them (``summary_eco_start.txt``)
+   * - 2
+     - fillers removed; clock nets and the cells that drive them marked
+       dont_touch
+   * - 3
+     - incremental global route opened, data slew repaired to the 110 ps
+       limit less 5%, hold repaired to a 5 ps margin at the ends that miss
+       it, the input paths last and from the SLVT delay cells alone, as A0
+       repairs them, then slew once more
+   * - 4
+     - detailed placement with every unchanged cell locked, so that only new
+       and resized cells move
+   * - 5
+     - wires of every net whose pins changed or moved destroyed, incremental
+       global route closed (it stops on any overflow), detailed route, taken
+       up again from its wires up to twice while markers remain
+   * - 6
+     - fillers, supply connections, ``final.odb``, ``final.def`` and
+       ``final.v``
+   * - 7
+     - extraction to ``final.spef`` and timing on it (``summary_eco.txt``);
+       the stage fails if router markers remain or extraction refuses the
+       layout
+
+Results are written to ``build/b0/LEVEL``: the database, DEF, netlist, SPEF
+and GDS, and for the slice its abstract and timing views in ``views/``, one
+session a corner, from the B0 functional constraints without port drivers.
+The summaries give setup and hold WNS and TNS at both corners, the worst
+data-net slew and the pins over the limit, and after the ECO also overflow,
+router markers, rerouted nets and the cells added, resized, moved and
+removed.
+
+Make targets
+------------
+
+``eco.mk`` is included by the top Makefile after the flow's file. Each stage
+is content-stamped as in the flow, and depends on A0's ``final.odb`` and
+``route.spef`` of its level.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 68
+
+   * - target
+     - builds
+   * - ``eco-msr_slice``
+     - the B0 slice, its GDS and views, then its cell count
+   * - ``eco-msr_top``
+     - the B0 top on the B0 slice's views, its GDS, then its cell count
+   * - ``eco``
+     - both levels
+   * - ``eco-count``
+     - the cell count of both levels
+   * - ``msr_slice-b0-equivalence``, ``msr_top-b0-equivalence``
+     - the B0 netlist proved equal to the RTL and to A0's netlist
+   * - ``signoff-msr_slice-b0``, ``signoff-msr_top-b0``
+     - the sign-off command on B0
+   * - ``views``
+     - the hand-off views of A0 and B0 at both levels
+
+Cell count
+----------
+
+``scripts/targets/eco_count.py`` compares the components of A0's and B0's
+DEF of each level. A cell is added or removed by its name, resized when its
+master differs, and moved when its place or orientation differs. Fillers,
+taps and decaps are left out, since the ECO takes the fillers out and lays
+them again. The script prints a table of the counts and exits 1 when the
+cells added and moved exceed 3% of A0's cells at any level, or when a DEF is
+missing or holds no instance.
+
+Sign-off
+--------
+
+``signoff/msr_slice_b0.toml`` and ``signoff/msr_top_b0.toml`` are named
+``msr_slice-b0`` and ``msr_top-b0``, include the locked limits of their
+level, and name B0's files and constraints. Their ``[frozen]`` table starts
+from A0's ``final.def`` and keeps pins, outline, clock tree and logic. Both
+B0 figures stand in the B0 constraints alone. The locked limits already set
+the transition limit and the hold uncertainty, an included value cannot be
+set again, and a later ``[[timing.clock]]`` entry does not bind (a run on
+A0's constraints passed ``sdc``). The ECO stage therefore writes the
+constraints as the timer read them and stops unless every clock has 10 ps of
+hold uncertainty and the design a 110 ps transition limit. The top takes the
+B0 slice's abstract, timing views and GDS. ``make signoff`` runs A0 at
+both levels, then the ECO, then B0 at both levels.
+
+Hand-off views
+--------------
+
+``make views`` writes each revision's views to ``build/views/REVISION/LEVEL``
+(``a0`` and ``b0``). They are built, never committed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - file
+     - content
+   * - ``LEVEL.gds``
+     - the level's GDS; the top's holds the slices' layout
+   * - ``LEVEL.lef``
+     - the abstract
+   * - ``LEVEL_SS.lib``, ``LEVEL_TT.lib``, ``LEVEL_FF.lib``
+     - the timing views, each written with only its corner loaded and
+       without port drivers
+   * - ``LEVEL.v``
+     - the netlist
+   * - ``LEVEL_SS.spef``, ``LEVEL_TT.spef``, ``LEVEL_FF.spef``
+     - the extracted parasitics; ASAP7 has one set of extraction rules, so
+       the three are the same
+   * - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
+     - each mode's constraints as the timer read them, with port delays
+       resolved against the mean clock arrival
+
+The slice's abstract and timing views are those that the top of the same
+revision was laid out and signed off with: the flow's for A0, the ECO's for
+B0. The top's are written here from its routed database, with the slices'
+views of its revision, for the chip's integration.

@@ -1,0 +1,2 @@
+source [file join [file dirname [info script]] ../../flow/constraints/msr_top_shift.sdc]
+source [file join [file dirname [info script]] b0_limits.sdc]

@@ -1,0 +1,213 @@
+# A tool whose hold repair also pads ends that meet the margin names its
+# option for the ends that miss in its own procedures.
+proc eco_hold_options {} { return {} }
+
+source flow/scripts/common.tcl
+source flow/scripts/corners.tcl
+source flow/scripts/stage_report.tcl
+source flow/scripts/timing_report.tcl
+source flow/scripts/hold_repair.tcl
+
+set start_db $::env(ECO_START_DB)
+set start_spef $::env(ECO_START_SPEF)
+set eco_sdc eco/constraints/${top}_b0_flow.sdc
+
+# worst slew over the pins of data nets, and the pins over the SDC's limit
+proc data_slew {} {
+  set worst 0.0
+  foreach pin [get_pins -hierarchical *] {
+    if {[get_property $pin is_clock]} continue
+    set slew [get_property $pin slew_max]
+    if {$slew > $worst} { set worst $slew }
+  }
+  report_check_types -max_slew -violators > $::build/reports/slew_violators.txt
+  list worst_data_slew_ps [format %.1f $worst] slew_violations [sta::max_slew_violation_count]
+}
+
+# A0's routed database, timed on its extracted parasitics
+set ::clock_tree_built 1
+load_corners
+read_db $start_db
+read_sdc $eco_sdc
+
+# The locked limits hold A0's hold uncertainty and transition limit, so the
+# sign-off configuration cannot carry B0's. The stage therefore checks them
+# in the constraints as the timer read them: 10 ps and 110 ps.
+write_sdc $build/reports/eco_constraints.sdc
+set constraints [open $build/reports/eco_constraints.sdc]
+set text [read $constraints]
+close $constraints
+foreach clock [all_clocks] {
+  set name [get_full_name $clock]
+  if {![regexp -line "^set_clock_uncertainty -hold 10\\.0+ .*\\m$name\\M" $text]} {
+    error "$eco_sdc does not give $name the B0 hold uncertainty of 10 ps"
+  }
+}
+if {![regexp -line {^set_max_transition 110\.0+ \[current_design\]$} $text]} {
+  error "$eco_sdc does not set the B0 transition limit of 110 ps"
+}
+load_wire_values
+set_dont_use $dont_use
+set_routing_layers -signal $min_layer-$max_layer -clock $min_layer-$max_layer
+dict for {scene corner} $timing_corners {
+  read_spef -corner $scene $start_spef
+}
+stage_summary eco_start {*}[data_slew]
+timing_report $build/reports eco_start "worst of SS and FF, propagated clocks, A0 parasitics"
+
+# what A0 holds, to find what the ECO changes
+proc cell_state {} {
+  set state [dict create]
+  foreach inst [[block] getInsts] {
+    dict set state [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  }
+  return $state
+}
+proc net_pins {} {
+  set pins [dict create]
+  foreach net [[block] getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    dict set pins [$net getName] [lsort [lmap iterm [$net getITerms] {
+      string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]
+    }]]
+  }
+  return $pins
+}
+remove_fillers
+set a0_cells [cell_state]
+set a0_pins [net_pins]
+
+# The clock tree is frozen: its nets and the cells that drive them are
+# kept out of the repairs.
+foreach net [[block] getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  $net setDoNotTouch 1
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { [$iterm getInst] setDoNotTouch 1 }
+  }
+}
+
+# B0 repair on A0's parasitics, with a small margin for the new wires. The
+# input paths come last and take the fast delay cells alone, as in A0.
+global_route -start_incremental
+tool_options
+set slew_margin 5
+set hold_margin 5
+repair_design -slew_margin $slew_margin
+set input_nets [expr {[info exists input_hold_cells] ? [input_path_nets] : {}}]
+set input_cells [input_path_cells $input_nets]
+foreach object [concat $input_nets $input_cells] { $object setDoNotTouch 1 }
+unset_dont_use $hold_cells
+repair_timing -hold -hold_margin $hold_margin {*}[eco_hold_options]
+foreach object [concat $input_nets $input_cells] { $object setDoNotTouch 0 }
+if {[llength $input_nets]} {
+  set_dont_use $input_hold_barred
+  unset_dont_use $input_hold_cells
+  repair_timing -hold -hold_margin $hold_margin {*}[eco_hold_options]
+  unset_dont_use $input_hold_barred
+  set_dont_use $dont_use
+  unset_dont_use $hold_cells
+}
+repair_design -slew_margin $slew_margin
+
+# Unchanged cells are locked while the new and resized ones are legalised,
+# so that only those move.
+set locked {}
+foreach inst [[block] getInsts] {
+  set name [$inst getName]
+  if {![dict exists $a0_cells $name] || [$inst getPlacementStatus] ne "PLACED"} continue
+  if {[lindex [dict get $a0_cells $name] 0] ne [[$inst getMaster] getName]} continue
+  $inst setPlacementStatus LOCKED
+  lappend locked $inst
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+
+# wires of every net whose pins changed or moved are routed anew
+set changed [dict create]
+foreach inst [[block] getInsts] {
+  set name [$inst getName]
+  set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  if {[dict exists $a0_cells $name] && [dict get $a0_cells $name] eq $now} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set changed [$net getName] $net }
+  }
+}
+dict for {name pins} [net_pins] {
+  if {![dict exists $a0_pins $name] || [dict get $a0_pins $name] ne $pins} {
+    dict set changed $name [[block] findNet $name]
+  }
+}
+set destroyed 0
+dict for {name net} $changed {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr destroyed
+  }
+}
+puts "[dict size $changed] nets changed, $destroyed wires destroyed"
+
+set congestion $build/reports/congestion_eco.rpt
+file delete -force $congestion
+global_route -end_incremental -congestion_report_file $congestion
+set overflow [check_overflow $congestion]
+
+# A route that ends with a few markers left is taken up again from its wires.
+for {set call 1} {$call <= 3} {incr call} {
+  detailed_route -output_drc $build/reports/eco_drc.rpt -verbose 1 -droute_end_iter $route_iterations
+  set report [open $build/reports/eco_drc.rpt]
+  set markers [regexp -all -line {^\s*violation type:} [read $report]]
+  close $report
+  if {$markers == 0} break
+}
+
+# fill, supplies and the B0 database
+filler_placement $fill_cells
+connect_supplies
+check_placement -verbose
+save_stage final
+
+# counts against A0, fillers aside
+set counts [dict create added 0 resized 0 moved 0 removed 0]
+set b0_cells [dict create]
+foreach inst [[block] getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[lsearch -exact $fill_cells $master] >= 0} continue
+  set name [$inst getName]
+  dict set b0_cells $name 1
+  if {![dict exists $a0_cells $name]} {
+    dict incr counts added
+    continue
+  }
+  lassign [dict get $a0_cells $name] a0_master a0_location a0_orient
+  if {$a0_master ne $master} { dict incr counts resized }
+  if {$a0_location ne [$inst getLocation] || $a0_orient ne [$inst getOrient]} { dict incr counts moved }
+}
+dict for {name state} $a0_cells {
+  if {![dict exists $b0_cells $name]} { dict incr counts removed }
+}
+
+# B0 timing on its own extracted parasitics. Extraction refuses a layout
+# with shorts: the stage then reports on the global route's estimate and
+# fails.
+file delete -force $build/final.spef
+if {[catch {extract_parasitics -ext_model_file $extraction_rules} message]} {
+  puts "extraction refused: $message"
+  estimate_parasitics -global_routing
+  set parasitics "estimated from the global route, extraction refused"
+} else {
+  write_spef $build/final.spef
+  dict for {scene corner} $timing_corners {
+    read_spef -corner $scene $build/final.spef
+  }
+  set parasitics "extracted, [file tail $extraction_rules]"
+}
+stage_summary eco overflow $overflow router_markers $markers nets_rerouted [dict size $changed] \
+  {*}[concat {*}[lmap {key value} $counts { list cells_$key $value }]] {*}[data_slew] parasitics $parasitics
+timing_report $build/reports eco "worst of SS and FF, propagated clocks"
+if {$markers > 0 || ![file exists $build/final.spef]} {
+  error "B0 of $top is not clean: $markers router markers, parasitics $parasitics"
+}
