@@ -48,6 +48,7 @@ signoff_step early-msr_slice signoff/msr_slice.toml --early build/msr_slice/plac
 signoff_step early-msr_top signoff/msr_top.toml --early build/msr_top/place.def -j 4 --out build/signoff/ci-early-msr_top
 step floorplan make check-floorplan
 step route python3 scripts/check_route.py build signoff/pending msr_slice msr_top
+step constraints make constraint-coverage
 step equivalence-msr_slice make msr_slice-equivalence EQUIV_STAGE=final
 step equivalence-msr_top make msr_top-equivalence EQUIV_STAGE=final
 

@@ -25,10 +25,10 @@ define run_target
 	  if [ $$status -ne 0 ]; then echo "$2 $1 failed, see $(run_log)"; exit 1; fi
 endef
 
-.PHONY: targets layout-targets repair-margins flat-timing scan-sim-slice scan-sim-top
+.PHONY: targets layout-targets repair-margins constraint-coverage flat-timing scan-sim-slice scan-sim-top
 targets:
 	@status=0; \
-	for target in layout-targets repair-margins flat-timing scan-sim-slice scan-sim-top; do \
+	for target in layout-targets repair-margins constraint-coverage flat-timing scan-sim-slice scan-sim-top; do \
 	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$target || status=1; \
 	done; exit $$status
 
@@ -51,6 +51,19 @@ repair-margins:
 .PHONY: repair-margins-one
 repair-margins-one:
 	$(call run_target,$(TARGET_ONE),repair_margins,scripts/targets/repair_margins.tcl,FLOW_CORNER=$(MARGIN_CORNER) TARGET_MODE=$(MARGIN_MODE),_$(MARGIN_CORNER)_$(MARGIN_MODE))
+
+# each port's delay, case or exception, unclocked registers and unconstrained
+# endpoints, and the paths of each exception, in both modes without
+# parasitics; CONSTRAINT_SDC puts another SDC in place of the mode's for one
+# run of constraint-coverage-one
+constraint-coverage:
+	@status=0; \
+	for level in $(TARGET_LEVELS); do for mode in $(TARGET_MODES); do \
+	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) constraint-coverage-one TARGET_ONE=$$level COVERAGE_MODE=$$mode || status=1; \
+	done; done; exit $$status
+.PHONY: constraint-coverage-one
+constraint-coverage-one:
+	$(call run_target,$(TARGET_ONE),constraint_coverage,scripts/targets/constraint_coverage.tcl,TARGET_MODE=$(COVERAGE_MODE) $(if $(CONSTRAINT_SDC),CONSTRAINT_SDC=$(CONSTRAINT_SDC)),_$(COVERAGE_MODE))
 
 # The whole block at once: the top's netlist with each slice copy's
 # parasitics, at SS and FF in both modes. A level's SPEF is the flow's where
