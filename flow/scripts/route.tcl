@@ -65,13 +65,19 @@ proc extract_or_estimate {} {
   return 1
 }
 
+# A route that ends with a few markers is taken up again from its wires:
+# route-7's top ended its 16 iterations with 10, and a further call from its
+# wires closed them.
 set markers [route_in_detail]
+for {set call 1} {$call <= 2 && $markers > 0} {incr call} {
+  set markers [route_in_detail]
+}
 
 # Detailed routing leaves some data nets slower than the global route's
 # estimate (up to 152 ps against the 110 ps repair target in route-4), so
 # slew is repaired once more on the extracted wires.
 set rerouted 0
-if {$markers == 0 && [extract_or_estimate]} {
+if {$markers == 0 && (![info exists route_repair_round] || $route_repair_round) && [extract_or_estimate]} {
   source flow/scripts/route_repair.tcl
   set rerouted [repair_routed]
   set markers [route_in_detail]

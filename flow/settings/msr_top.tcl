@@ -21,6 +21,11 @@ set max_layer M7
 # wires turn into the bay beside the first slices' corners (route-6,
 # place-12, place-13); detailed routing cleared it with no marker in route-6.
 set overflow_allowed 5
+# The top skips the slew repair round after detailed routing. Its route
+# then left 22 markers where the spine meets the bay (route-8, 755 nets
+# taken up again), and 23 with a 5% margin (route-9, 332 nets), while the
+# first route closed there. The B0 ECO repairs the slew instead.
+set route_repair_round 0
 
 # power grid
 set rail_width 0.018
