@@ -20,11 +20,7 @@ Constraints
 ``constraints/b0_limits.sdc`` holds the two figures. Each B0 constraint
 file (``LEVEL_b0_func.sdc``, ``LEVEL_b0_shift.sdc`` and the layout's
 ``LEVEL_b0_flow.sdc``) sources A0's file of the same name and then
-``b0_limits.sdc``, so it differs from A0's in those figures alone. The
-slice's layout file also gives the scan inputs four cycles for setup, as
-A0's layout file gives ``scan_en``: the layout times them against the 460 ps
-input budget, which no sign-off mode applies to them, and that budget would
-otherwise keep hold repair off the chain heads.
+``b0_limits.sdc``, so it differs from A0's in those figures alone.
 
 ECO stage
 ---------

@@ -217,8 +217,117 @@ this table.
      - not routed
      - not routed
      - not read
+   * - route-6
+     - msr_slice
+     - GDS
+     - +18.7
+     - 0
+     - +9.9
+     - 0
+     - 0
+     - 4,631
+   * - route-6
+     - msr_top
+     - routed
+     - not read
+     - not read
+     - not read
+     - 0
+     - 11 shorts
+     - not read
+   * - eco-1
+     - msr_slice
+     - B0 GDS, on route-2
+     - +0.3
+     - 0
+     - -2.3
+     - 0
+     - 0
+     - not read
+   * - eco-1
+     - msr_top
+     - B0 GDS, on route-2
+     - -111.7
+     - -98,888
+     - +2.4
+     - 0
+     - 0
+     - not read
+   * - route-7
+     - msr_slice
+     - GDS, as route-6
+     - +18.7
+     - 0
+     - +9.9
+     - 0
+     - 0
+     - 4,631
+   * - route-7
+     - msr_top
+     - routed
+     - -161.9 (estimated)
+     - -51,465
+     - +5.8
+     - 1
+     - 10
+     - not read
+   * - eco-2
+     - msr_slice
+     - B0 GDS, on route-7
+     - +18.7
+     - 0
+     - +5.2
+     - 0
+     - 0
+     - 4,632
+   * - route-8
+     - msr_top
+     - routed
+     - not read
+     - not read
+     - not read
+     - 1
+     - 22
+     - not read
+   * - route-9
+     - msr_top
+     - routed, stopped
+     - not read
+     - not read
+     - not read
+     - 1
+     - 23
+     - not read
+   * - route-10
+     - msr_slice
+     - GDS, as route-6
+     - +18.7
+     - 0
+     - +9.9
+     - 0
+     - 0
+     - 4,631
+   * - route-10
+     - msr_top
+     - GDS
+     - -157.2
+     - -48,561
+     - +5.3
+     - 1
+     - 0
+     - not read
+   * - eco-2
+     - msr_top
+     - B0, stopped at global route
+     - -157.2 (A0)
+     - -48,561 (A0)
+     - +0.3 (A0)
+     - 60
+     - not routed
+     - not read
 
-At placement, hold is shown before any hold repair. ``runs/signoff.csv`` is
+At placement, hold is shown before any hold repair. B0 rows are timed under
+the B0 constraints, with the 10 ps hold uncertainty. ``runs/signoff.csv`` is
 written by ``signoff run --record`` from the last full sign-off run of each
 level, and holds its main figures for the command's record check.
 
