@@ -9,8 +9,8 @@ interface specification.
 Outline and pins
 ----------------
 
-The block is a 2:1 rectangle, long east-west (643.5 x 322.9 um in run
-place-1). It sits in the south-west corner of the MAC cluster's area.
+The block is a 2:1 rectangle, long east-west, 671.328 x 335.880 um
+(225,495 um2) in both revisions. It sits in the south-west corner of the MAC cluster's area.
 
 .. list-table::
    :header-rows: 1
@@ -36,10 +36,12 @@ M7. M7 runs north-south only inside the block.
 Clocks and resets
 -----------------
 
-``clk`` (640 ps) enters at the south-west corner. The block's tree is built
-to match the MAC cluster's insertion delay: every register is reached within
-650 ps of the pin at SS with the 5% late derate, with at most 120 ps of skew.
-``ring_clk`` (4 ns) is asynchronous to ``clk``.
+``clk`` (640 ps) enters at the south-west corner. The MAC cluster's tree
+expects every register to be reached within 650 ps of the pin at SS with the
+5% late derate, with at most 120 ps of skew. The block does not meet that
+yet: in run route-10 the slices' registers and memories are reached at
+632.3 to 641.1 ps and the top's own registers at up to 663.3 ps, with 80.2 ps
+of skew over the block (flat timing at SS). ``ring_clk`` (4 ns) is asynchronous to ``clk``.
 
 ``rst_n`` and ``ring_rst_n`` are asynchronous, active low, and synchronised
 inside the block. Each must stay low for at least 4 cycles of its clock. At
@@ -97,11 +99,53 @@ Clock gates pass the clock while ``scan_en`` is high.
 Views
 -----
 
-``make`` builds the views of each level under ``build/``. The slice's
-abstract (LEF) and its timing views at SS, TT and FF (Liberty, each written
-in a session with only that corner loaded, from constraints without the
-port drivers) are used by the top. The hand-off views of the block (GDS,
-LEF, Liberty, netlist, SPEF and SDC) follow once the block is routed; until
-then only the placed database and the views of the placed slice exist. The
-SRAM macros have typical-corner views only, so every figure that depends on
-them is an estimate.
+``make views`` writes the hand-off views of each revision to
+``build/views/REVISION/LEVEL`` (``a0``, ``b0``), from the routed databases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - file
+     - content
+   * - ``msr_top.gds``
+     - the layout, with the slices' layout in it
+   * - ``msr_top.lef``
+     - the abstract, every used layer blocked over the die
+   * - ``msr_top_SS.lib``, ``msr_top_TT.lib``, ``msr_top_FF.lib``
+     - the timing views, each written in a session with only its corner
+       loaded and from constraints without the port drivers
+   * - ``msr_top.v``
+     - the netlist
+   * - ``msr_top_SS.spef``, ``msr_top_TT.spef``, ``msr_top_FF.spef``
+     - the extracted parasitics, one set of rules for every corner
+   * - ``msr_top_func.sdc``, ``msr_top_shift.sdc``
+     - each mode's constraints as the timer read them, port delays with
+       their reference register
+
+The folder ``msr_slice`` beside it holds the same views of the slice, whose
+abstract and timing views are those that the top of that revision was laid
+out and signed off with. The SRAM macros have typical-corner views only, so
+every figure that depends on them is an estimate.
+
+Revision B0
+-----------
+
+B0 is the same block, closed again by ECO for the revised aging guidance: a
+hold uncertainty of 10 ps at SS and FF and a data-net transition of at most
+110 ps. Outline, pins, macros, clock tree, power and port budgets are those
+of A0. In run eco-2 the slice's B0 was made and signed off, and its netlist
+was proved equal to the RTL and to A0's:
+
+=========  ========  =====  =======  =====  =======  ===============
+level      A0 cells  added  resized  moved  removed  added and moved
+=========  ========  =====  =======  =====  =======  ===============
+msr_slice    27,980      4        0      0        0            0.01%
+=========  ========  =====  =======  =====  =======  ===============
+
+The top's B0 could not be made: its ECO overflowed the global route along
+the spine's south edge, where A0's placement leaves too few tracks for the
+repair's new wires. The allowance is 3% of each level's A0 cells (839 at
+the slice, 3,990 at the top). Until the top's B0 exists, ``make views``
+stops at it: ``make views-a0`` builds A0's views of both levels, and
+``make build/views/b0/msr_slice/msr_slice.v`` the slice's B0 views.

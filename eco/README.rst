@@ -95,6 +95,8 @@ is content-stamped as in the flow, and depends on A0's ``final.odb`` and
      - the sign-off command on B0
    * - ``views``
      - the hand-off views of A0 and B0 at both levels
+   * - ``views-a0``
+     - the hand-off views of A0 at both levels
 
 Cell count
 ----------

@@ -112,5 +112,6 @@ $(eval $(call handoff,a0,msr_top,$(TOP_BUILD),$(TOP_BUILD)/route.spef,flow/const
 $(eval $(call handoff,b0,msr_slice,$(ECO_SLICE),$(ECO_SLICE)/final.spef,eco/constraints/msr_slice_b0,$(ECO_SLICE_VIEWS)))
 $(eval $(call handoff,b0,msr_top,$(ECO_TOP),$(ECO_TOP)/final.spef,eco/constraints/msr_top_b0,$(ECO_SLICE_VIEWS)))
 
-.PHONY: views
+.PHONY: views views-a0
 views: $(foreach revision,a0 b0,$(foreach level,msr_slice msr_top,$(VIEWS_ROOT)/$(revision)/$(level)/$(level).v))
+views-a0: $(foreach level,msr_slice msr_top,$(VIEWS_ROOT)/a0/$(level)/$(level).v)

@@ -75,8 +75,12 @@ was run.
 This is the same place where the A0 route after its own repair round left
 22 and 23 markers (route-8, route-9). A0's top placement gives the spine's
 south edge too few tracks for the wires that any repair there adds, and the
-floorplan and placement are frozen for B0. The B0 top is therefore not
-made, and its sign-off has not run.
+floorplan and placement are frozen for B0. A second ECO in a scratch
+folder repaired slew to the 110 ps limit itself, without the 5% margin: it
+changed 832 nets, and the global route still ended with 41 tracks of
+overflow at the same edge. The B0 top is therefore not made, and its
+sign-off has not run. A placement with more room along the spine's south
+edge would have to come from A0.
 
 Not checked
 -----------
