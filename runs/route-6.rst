@@ -167,6 +167,33 @@ the header crossbar, is clocked later than the registers beside the pins.
 at 7.93% of the top's cell area (limit 7%) and 4.57% of the slice's, and
 every scan chain shifted without a bit error.
 
+Top sign-off (route-10)
+-----------------------
+
+The sign-off command ran on route-10's top without its three constraint
+checks (``--only`` with every other group, ``-j 4``), and its DRC in a run
+of its own. The main run passed 17 groups and failed slack:
+
+.. code-block:: text
+
+   PASS  gatesim      18 of 18 items passed, 1184 s
+   PASS  lvs          7 of 7 items passed, 1359 s
+   PASS  crossings    7 of 7 items passed, 1852 s
+   PASS  macros       7 of 7 items passed, 5125 s
+   PASS  parasitics   3 of 3 items passed, 6315 s
+   FAIL  slack        34 of 36 items passed, 6320 s
+           fail setup/func/TT: -0.007163 ns (at least 0), plc6_ready to g_bay[6].u_bay.plc_leave_q$_DFF_P_/D; 3 of 59179 endpoints miss
+           fail setup/func/SS: -0.1578 ns (at least 0), plc6_ready to g_bay[6].u_bay.plc_leave_q$_DFF_P_/D; 1137 of 59179 endpoints miss, by 50.12 ns in all
+   PASS  corners      11 of 11 items passed, 6321 s
+
+The other passing groups were lock, size, design, structure, bench,
+coverage, equiv, rtl, placement, grid and mutants. After slack the run went
+on into an audit of the shift mode's constraints, which takes hours at the
+top (see the constraint audit record), and its electrical, clocks, power,
+ir, routing, levels and goals groups had not reported when the work landed.
+The DRC run had checked 222 windows in 35 minutes and was stopped,
+since at route-2's 2,145 windows the rest would have taken about five hours.
+
 Not checked
 -----------
 
