@@ -13,3 +13,9 @@ if {$::level eq "msr_top"} {
 if {$::level eq "msr_top"} {
   set_signoff_parts -noise_cures 0
 }
+# The top's setup repair may take out buffers that do not pay (the flow's
+# late buffer removal), which could take the port buffers that sign-off asks
+# for; this keeps them.
+if {$::level eq "msr_top"} {
+  set_opt_config -keep_port_buffers 1
+}
