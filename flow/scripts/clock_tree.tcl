@@ -188,3 +188,21 @@ proc hang_memories {root_net memories name lead} {
   }
   list $earliest $latest $mean
 }
+
+# A level's clock gates to one flavour of threshold voltage. RVT gates slow
+# the gated branches more at SS than at FF against the SLVT buffers of the
+# others, so the registers that stand nearest the mean at one corner do not
+# at the other, and the port budgets' reference moves with it.
+proc clock_gates_to {flavour} {
+  set swapped 0
+  foreach inst [[block] getInsts] {
+    set name [[$inst getMaster] getName]
+    if {![string match ICG* $name]} continue
+    regsub {_[A-Z]+$} $name _$flavour twin
+    set master [[ord::get_db] findMaster $twin]
+    if {$twin eq $name || $master eq "NULL"} continue
+    $inst swapMaster $master
+    incr swapped
+  }
+  puts "$swapped clock gates to $flavour"
+}

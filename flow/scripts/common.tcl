@@ -23,6 +23,23 @@ proc load_libraries {} {
   }
 }
 
+# Port budgets count from the register nearest the mean clock arrival, which
+# the constraints choose as they are read. Read before the wires are
+# estimated, they chose a register that stood up to 18 ps off the mean at FF
+# once the wires were in (route-10's top), and each stage chose again, so the
+# input paths were padded against more than one reference. Where a level's
+# settings ask for it, the constraints are read again once the wires stand,
+# in the order in which the sign-off reads them.
+proc budgets_follow_wires {} {
+  if {[info exists ::budgets_with_wires] && $::budgets_with_wires} {
+    read_sdc $::flow_sdc
+  }
+}
+proc estimate_wires {args} {
+  estimate_parasitics {*}$args
+  budgets_follow_wires
+}
+
 proc load_timing {} {
   read_sdc $::flow_sdc
   source $::platform/setRC.tcl
@@ -126,4 +143,11 @@ proc wire_limits {} {
 proc setup_margins {} {
   if {[info exists ::setup_margin]} { return [list -setup_margin $::setup_margin] }
   return {}
+}
+
+# Setup repair from the tree on keeps the buffers that it finds, unless a
+# level's settings let it take out those that do not pay.
+proc buffer_removal {} {
+  if {[info exists ::late_buffer_removal] && $::late_buffer_removal} { return {} }
+  return -skip_buffer_removal
 }

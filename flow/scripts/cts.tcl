@@ -12,6 +12,12 @@ buffer_bare_ports [[ord::get_db] findMaster [expr {[info exists port_buffer_cell
 if {[info exists port_register_flavour]} {
   port_registers_to $port_register_flavour
 }
+if {[info exists port_logic_flavour]} {
+  port_logic_to $port_logic_flavour
+}
+if {[info exists clock_gate_flavour]} {
+  clock_gates_to $clock_gate_flavour
+}
 
 # scan enable must already have its buffer tree from placement
 set scan_enable_loads [llength [[[[block] findBTerm $scan_enable_port] getNet] getITerms]]
@@ -47,7 +53,7 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer {*}[t
 set ::clock_tree_built 1
 read_sdc $flow_sdc
 load_wire_values
-estimate_parasitics -placement
+estimate_wires -placement
 
 # memories onto the register tree, ahead of its registers
 set lanes [dict create]
@@ -62,13 +68,13 @@ stage_summary tree
 
 # repair at both corners, hold with margin
 tool_options
-repair_timing -setup -skip_last_gasp -skip_buffer_removal {*}[setup_margins]
-repair_hold_and_design
+repair_setup -skip_last_gasp {*}[buffer_removal] {*}[setup_margins]
+repair_hold_and_design [expr {![info exists port_hold_on_routes] || !$port_hold_on_routes}]
 detailed_placement
 check_placement -verbose
 connect_supplies
 
 save_stage cts
-estimate_parasitics -placement
+estimate_wires -placement
 stage_summary cts
 timing_report $build/reports cts "worst of SS and FF, propagated clocks"

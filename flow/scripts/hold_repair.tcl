@@ -68,6 +68,34 @@ proc input_path_cells {nets} {
   return $cells
 }
 
+# Setup repair also pads hold that its sizing breaks, with any buffer. On
+# route-10's top it sped up the input paths' delay cells for setup at SS and
+# padded them again at FF with RVT buffers, 2,389 of them on input paths.
+# Where a level's settings ask for it, the input paths stay out of setup
+# repair, and only the last hold repair pads them, from the delay cells that
+# the settings name for them.
+proc repair_setup {args} {
+  set nets {}
+  if {[info exists ::input_paths_out_of_setup] && $::input_paths_out_of_setup} {
+    set nets [input_path_nets]
+  }
+  set cells [input_path_cells $nets]
+  if {[llength $nets]} { puts "[llength $nets] nets on input paths kept out of setup repair" }
+  foreach net $nets { $net setDoNotTouch 1 }
+  foreach cell $cells { $cell setDoNotTouch 1 }
+  repair_timing -setup {*}$args
+  foreach net $nets { $net setDoNotTouch 0 }
+  foreach cell $cells { $cell setDoNotTouch 0 }
+}
+
+# Hold on the port paths comes first where the settings say so: a pad that
+# the setup repair cannot win back is otherwise taken back, and the port
+# missed hold by 46 ps at FF (trial 13).
+proc port_hold_options {} {
+  if {[info exists ::port_hold_first] && $::port_hold_first} { return -allow_setup_violations }
+  return {}
+}
+
 proc repair_hold_outside {nets cells} {
   foreach net $nets { $net setDoNotTouch 1 }
   foreach cell $cells { $cell setDoNotTouch 1 }
@@ -78,7 +106,7 @@ proc repair_hold_outside {nets cells} {
 
 # Hold with margin at both corners, the input paths last where the settings
 # name fast cells for them, and data slew between the rounds.
-proc repair_hold_and_design {} {
+proc repair_hold_and_design {{port_paths 1}} {
   set nets [expr {[info exists ::input_hold_cells] ? [input_path_nets] : {}}]
   if {[llength $nets] && [info exists ::output_hold_last] && $::output_hold_last} {
     lappend nets {*}[output_path_nets]
@@ -89,13 +117,25 @@ proc repair_hold_and_design {} {
   repair_hold_outside $nets $cells
   repair_design {*}[design_margins]
   repair_hold_outside $nets $cells
-  if {[llength $nets]} {
+  if {[llength $nets] && $port_paths} {
     set_dont_use $::input_hold_barred
     unset_dont_use $::input_hold_cells
-    repair_timing -hold -hold_margin $::hold_margin
+    repair_timing -hold -hold_margin $::hold_margin {*}[port_hold_options]
     unset_dont_use $::input_hold_barred
     set_dont_use $::dont_use
     unset_dont_use $::hold_cells
-    repair_design {*}[design_margins]
+    # Slew repair after the port round put RVT buffers of size 2 in front of
+    # the port buffers (60 ps at SS on padded input paths, trial 9), where
+    # setup repair may not follow; where the settings ask for it, the slew
+    # repair before the round stands.
+    if {![info exists ::port_hold_last] || !$::port_hold_last} {
+      repair_design {*}[design_margins]
+    }
+  }
+  # Slew repair after hold leaves small RVT buffers in front of the large
+  # repeaters of long nets, which no later step sizes (85 ps a stage on the
+  # spine's header nets in route-10); setup repair takes them up last.
+  if {[info exists ::setup_after_design] && $::setup_after_design} {
+    repair_setup -skip_last_gasp {*}[buffer_removal] {*}[setup_margins]
   }
 }

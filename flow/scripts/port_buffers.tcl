@@ -75,3 +75,22 @@ proc port_registers_to {flavour} {
   }
   puts "$swapped of [dict size $registers] port registers to $flavour"
 }
+
+# The logic between input ports and their registers, to one flavour: on the
+# ready paths it stands between the budget at SS and hold at FF, and setup
+# repair keeps out of the input paths.
+proc port_logic_to {flavour} {
+  set swapped 0
+  set cells [input_path_cells [input_path_nets]]
+  foreach inst $cells {
+    set master [$inst getMaster]
+    if {[$master isSequential] || [$master isBlock]} continue
+    set name [$master getName]
+    regsub {_[A-Z]+$} $name _$flavour twin
+    set twin_master [[ord::get_db] findMaster $twin]
+    if {$twin eq $name || $twin_master eq "NULL"} continue
+    $inst swapMaster $twin_master
+    incr swapped
+  }
+  puts "$swapped cells on input paths to $flavour"
+}

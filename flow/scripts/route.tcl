@@ -14,20 +14,20 @@ set congestion $build/reports/congestion_route.rpt
 file delete -force $congestion
 global_route -congestion_report_file $congestion -verbose
 set overflow [check_overflow $congestion]
-estimate_parasitics -global_routing
+estimate_wires -global_routing
 stage_summary groute overflow $overflow
 
 # repair on the global routes
 global_route -start_incremental
 tool_options
-repair_timing -setup -skip_last_gasp -skip_buffer_removal {*}[setup_margins]
+repair_setup -skip_last_gasp {*}[buffer_removal] {*}[setup_margins]
 repair_hold_and_design
 detailed_placement
 file delete -force $congestion
 global_route -end_incremental
 set overflow [check_overflow $congestion]
 connect_supplies
-estimate_parasitics -global_routing
+estimate_wires -global_routing
 stage_summary groute_repaired overflow $overflow
 
 # antennas, then the detailed route
@@ -55,13 +55,14 @@ proc extract_or_estimate {} {
   if {[catch {extract_parasitics -ext_model_file $::extraction_rules} message]} {
     puts "extraction refused: $message"
     file delete -force $::build/route.spef
-    estimate_parasitics -global_routing
+    estimate_wires -global_routing
     return 0
   }
   write_spef $::build/route.spef
   dict for {scene corner} $::timing_corners {
     read_spef -corner $scene $::build/route.spef
   }
+  budgets_follow_wires
   return 1
 }
 

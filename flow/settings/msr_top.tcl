@@ -122,9 +122,38 @@ set hold_margin 10
 # the delay cells with the most delay per area at FF
 set hold_cells {HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 
-# port buffers and registers, and hold repair of the port paths, SLVT only
+# port buffers and registers SLVT, and hold repair of the port paths
 set port_buffer_cell BUFx4f_ASAP7_75t_SL
 set port_register_flavour SL
 set output_hold_last 1
-set input_hold_cells {HB1xp67_ASAP7_75t_SL HB2xp67_ASAP7_75t_SL HB3xp67_ASAP7_75t_SL HB4xp67_ASAP7_75t_SL}
-set input_hold_barred {*_ASAP7_75t_R *_ASAP7_75t_L}
+# The port paths' delay cells are LVT: SLVT ones put the top at 36 to 38% of
+# SLVT cells (trials 9 and 11), against the 35% limit, and the port windows
+# held with LVT (trial 14).
+set input_hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+set input_hold_barred {*_ASAP7_75t_R *_ASAP7_75t_SL}
+
+
+# Repair order and choices at the top, from the trials of route-11 (each
+# judged at the repaired global route against route-10's -154 ps):
+# - the port budgets' reference register is chosen again once the wires
+#   stand, as the sign-off reads its constraints after the parasitics;
+set budgets_with_wires 1
+# - the input paths stay out of setup repair, which padded them again with
+#   RVT buffers at FF after speeding up their delay cells for SS;
+set input_paths_out_of_setup 1
+# - the port paths are padded once, on the global routes, with their slew
+#   repaired before that round and not after it, and their hold comes first
+#   where the pad costs setup;
+set port_hold_on_routes 1
+set port_hold_last 1
+set port_hold_first 1
+# - setup repair runs once more after the last slew repair, and from the
+#   tree on it may take out buffers that do not pay (the spine's repeater
+#   chains had 12 to 16 stages over some 450 um);
+set setup_after_design 1
+set late_buffer_removal 1
+# - the clock gates are SLVT, so that gated and free branches keep their
+#   balance from SS to FF (hold cells 6.4% against 7.2% of cell area);
+set clock_gate_flavour SL
+# - the logic between input ports and their registers is SLVT.
+set port_logic_flavour SL
