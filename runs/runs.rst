@@ -325,8 +325,181 @@ this table.
      - 60
      - not routed
      - not read
+   * - trial-1
+     - msr_top
+     - global route, repaired
+     - -109.7
+     - -16,410
+     - +2.5
+     - 1
+     - not routed
+     - 21,012
+   * - trial-2
+     - msr_top
+     - global route, repaired
+     - -171.5
+     - -92,334
+     - +0.4
+     - 1
+     - not routed
+     - 20,449
+   * - trial-3
+     - msr_top
+     - global route, repaired
+     - -75.9
+     - -16,377
+     - +1.0
+     - 2
+     - not routed
+     - 21,367
+   * - trial-4
+     - msr_top
+     - global route, repaired
+     - -244.8
+     - -105,483
+     - 0.0
+     - 1
+     - not routed
+     - 20,394
+   * - trial-5
+     - msr_top
+     - global route, repaired
+     - -177.7
+     - -51,975
+     - +0.8
+     - 0
+     - not routed
+     - 20,071
+   * - trial-6
+     - msr_top
+     - global route, repaired
+     - -75.9
+     - -16,377
+     - +1.0
+     - 2
+     - not routed
+     - 21,367
+   * - trial-7
+     - msr_top
+     - global route, repaired
+     - -94.2
+     - -22,099
+     - +1.9
+     - 1
+     - not routed
+     - 20,715
+   * - trial-8
+     - msr_top
+     - global route, repaired
+     - -90.1
+     - -12,021
+     - +0.2
+     - 0
+     - not routed
+     - 21,266
+   * - trial-9
+     - msr_top
+     - global route, repaired
+     - -60.0
+     - -3,030
+     - +4.4
+     - 0
+     - not routed
+     - 20,983
+   * - trial-10
+     - msr_top
+     - global route, repaired
+     - -67.0
+     - -7,107
+     - +0.6
+     - 0
+     - not routed
+     - 20,838
+   * - trial-11
+     - msr_top
+     - global route, repaired
+     - -63.0
+     - -3,067
+     - +2.7
+     - 0
+     - not routed
+     - 20,757
+   * - trial-12
+     - msr_top
+     - global route, repaired
+     - -89.6
+     - -7,141
+     - 0.0
+     - 0
+     - not routed
+     - 21,073
+   * - trial-13
+     - msr_top
+     - global route, repaired
+     - -42.4
+     - -1,405
+     - -45.9
+     - 0
+     - not routed
+     - 20,950
+   * - trial-14
+     - msr_top
+     - global route, repaired
+     - -48.8
+     - -1,129
+     - +0.3
+     - 0
+     - not routed
+     - 20,512
+   * - trial-15
+     - msr_top
+     - global route, repaired
+     - -41.6
+     - -2,116
+     - +9.5
+     - 0
+     - not routed
+     - 20,595
+   * - trial-16
+     - msr_top
+     - global route, repaired
+     - -62.3
+     - -4,332
+     - +8.1
+     - 0
+     - not routed
+     - 20,371
+   * - route-11
+     - msr_slice
+     - GDS
+     - +18.7
+     - 0
+     - +9.9
+     - 0
+     - 0
+     - as route-10
+   * - route-11
+     - msr_top
+     - GDS
+     - -26.5
+     - -839
+     - -5.4
+     - 0
+     - 0
+     - not read
+   * - eco-3
+     - msr_top
+     - B0, stopped at global route
+     - -26.5 (A0)
+     - -839 (A0)
+     - -5.4 (A0)
+     - 29
+     - not routed
+     - not read
 
-At placement, hold is shown before any hold repair. B0 rows are timed under
+At placement, hold is shown before any hold repair. The trials ran the
+top's tree and global-route stages from route-10's placement at six to eight
+threads; their hold is FF's, and their cell area is counted at that point. B0 rows are timed under
 the B0 constraints, with the 10 ps hold uncertainty. ``runs/signoff.csv`` is
 written by ``signoff run --record`` from the last full sign-off run of each
 level, and holds its main figures for the command's record check.
