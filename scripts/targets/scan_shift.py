@@ -223,7 +223,16 @@ def main():
                             capture_output=True, text=True)
     if result.returncode != 0:
         fail("yosys could not write the cell models: " + result.stderr.strip()[-400:])
-    models = [root / "tb" / "cells" / "ICGx1_ASAP7_75t_R.sv"] + sorted((root / "tb" / "macros").glob("*.sv"))
+    gate = root / "tb" / "cells" / "ICGx1_ASAP7_75t_R.sv"
+    models = [gate] + sorted((root / "tb" / "macros").glob("*.sv"))
+    # The same clock gate in the other threshold voltages (the top's gates
+    # are SLVT from route-11): run-time copies of its model under their names.
+    gate_text = gate.read_text()
+    for master in sorted(masters):
+        if master != "ICGx1_ASAP7_75t_R" and re.fullmatch(r"ICGx1_ASAP7_75t_[A-Z]+", master):
+            twin = out / f"{master}.sv"
+            twin.write_text(gate_text.replace("module ICGx1_ASAP7_75t_R", f"module {master}"))
+            models.append(twin)
     known = module_names(cells) | {"msr_slice", "msr_top"}
     for model in models:
         known |= module_names(model)
