@@ -77,3 +77,17 @@ are written the same way.
 Not run: the top's ``sdc``, ``constrained`` and ``exceptions`` checks in
 full. Not changed: the command, and the design, which needs every one of
 its ports.
+
+Tried again with version 1.6d
+-----------------------------
+
+The issue list asked for every 'tool:' row to be tried again with the
+command's version 1.6d. ``signoff run signoff/msr_top.toml --only
+sdc,constrained,exceptions`` ran on route-10's top (the constraints of
+route-11 are the same files). It timed the six corner and mode sessions
+first (about 10 minutes each, one after the other), then audited the
+functional mode: its two passes over the ports took 2 hours 56 minutes. The
+shift mode's audit had started and was stopped when the work landed, so the
+three checks again have no verdict, and their rows stay open with reasons
+that start with 'tool:'. The figures agree with the estimate above: about
+3 hours a mode, one mode after the other.

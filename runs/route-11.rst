@@ -293,8 +293,19 @@ session. Excerpt of its timing, functional mode:
 
 Of the 83 setup endpoints, 64 are header data capture registers, 10 the
 output stages behind the ready inputs, and 8 spine paths from ``u_slice2``
-and ``u_slice7`` into the placement crossbar. The shift mode's corners had
-not reported when this record was written. The other groups were not run
+and ``u_slice7`` into the placement crossbar. The command's verdict on the
+check (it read the pending list of route-10, whose TT row no longer
+applies):
+
+.. code-block:: text
+
+   FAIL  slack        33 of 37 items passed, 3886 s
+         fail hold/func/FF: -0.005792 ns (at least 0), cpl_ready to u_cpl.g_chain[3].u_merge.g_output.u_output.out_valid$_DFF_P_/D; 32 of 59173 endpoints miss, by 0.05478 ns in all
+         fail hold/shift/FF: -0.005792 ns (at least 0), ... 32 of 59173 endpoints miss, by 0.05478 ns in all
+         fail pending/setup/func/TT: nothing fails under the pending row msr_top:slack:setup/func/TT: remove the row
+         fail setup/func/SS: -0.027116 ns (at least 0), hdr1_data[38] to g_bay[1].u_bay.hdr_data_q[38]$_DFF_P_/D; 83 of 59179 endpoints miss, by 0.476 ns in all
+
+Setup in the shift mode and every check at TT pass. The other groups were not run
 on route-11: route-10's run of them passed 17 groups, and the electrical,
 clocks, power, IR, routing, levels and goals groups, the DRC and the
 constraint checks have not reported on either layout.
