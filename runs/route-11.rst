@@ -325,3 +325,34 @@ region (x 112 to 128 um, y 120 to 122 um). The router reports free tracks
 on all of those edges beyond its adjusted capacity, but the stage stops on
 any overflow, as the flow does, so no detailed route was tried and the B0
 top has no database.
+
+A scratch run of the same ECO, with only the stop on global overflow lifted
+(a copy of the stage script outside the repository, nothing of it
+committed), went on into detailed routing and ended with 0 markers after
+the router's passes, so those 29 tracks can be routed. Its B0 top is not
+closed, though, by the ECO's own timing on the extracted wires:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - figure (ECO's timing, SS and FF, B0 constraints)
+     - A0 start
+     - scratch B0
+   * - setup WNS and TNS at SS
+     - -26.5 ps (A0 flow)
+     - -76.1 ps, -1,302 ps
+   * - hold WNS at FF, 10 ps uncertainty
+     - -9.1 ps
+     - +2.5 ps
+   * - data nets over 110 ps, worst
+     - 639, 308.6 ps
+     - 116, 263.0 ps
+   * - cells added, resized, moved, removed
+     - 
+     - 401, 281, 86, 0 (0.40% added and moved, limit 3%)
+
+The hold pads of the port paths cost setup on the same input paths, and the
+slew repair's margin of 5% did not hold through detailed routing near the
+spine's south edge. The committed stage still stops on overflow; lifting
+that stop is for the run that can also close B0's slew and setup.

@@ -496,6 +496,15 @@ this table.
      - 29
      - not routed
      - not read
+   * - eco-3, scratch
+     - msr_top
+     - B0, overflow stop lifted
+     - -76.1
+     - -1,302
+     - +2.5
+     - 29
+     - 0
+     - not read
 
 At placement, hold is shown before any hold repair. The trials ran the
 top's tree and global-route stages from route-10's placement at six to eight
