@@ -257,7 +257,9 @@ final DEF, GDS and timing views as route-10, byte for byte. The top:
 
 The top's final netlist was proved equal to the RTL (the equivalence step
 of CI, run on route-11's netlist: equivalent, scan enable held low, the
-slices compared at their pins).
+slices compared at their pins). CI (``.ci/run`` on a clean clone of commit
+f1a136e, with an empty HOME) passed in 56 minutes; its flow built the top
+again with route-11's DEF and SPEF checksums.
 
 What is left
 ~~~~~~~~~~~~
