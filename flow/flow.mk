@@ -24,7 +24,7 @@ endef
 
 stage_script = $(firstword $(wildcard flow/scripts/$2_$1.tcl) flow/scripts/$2.tcl)
 ROUTE_HELPERS := flow/scripts/corners.tcl flow/scripts/stage_report.tcl flow/scripts/timing_report.tcl flow/scripts/hold_repair.tcl \
-  flow/scripts/route_repair.tcl
+  flow/scripts/route_repair.tcl flow/scripts/port_windows.tcl
 stage_env = FLOW_LEVEL=$1 FLOW_BUILD=$(FLOW_BUILD_ROOT)/$1 FLOW_THREADS=$(FLOW_THREADS) \
   PLATFORM_DIR=$(PLATFORM_DIR) BLOCK_VIEWS=$(SLICE_VIEWS)
 

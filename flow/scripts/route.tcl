@@ -52,6 +52,9 @@ proc route_in_detail {} {
 # the global route's estimate, so that its markers are reported and the
 # finish and GDS can follow.
 proc extract_or_estimate {} {
+  if {[info exists ::cut_resistance]} {
+    dict for {layer ohms} $::cut_resistance { [[ord::get_db_tech] findLayer $layer] setResistance $ohms }
+  }
   if {[catch {extract_parasitics -ext_model_file $::extraction_rules} message]} {
     puts "extraction refused: $message"
     file delete -force $::build/route.spef
@@ -85,6 +88,24 @@ if {$markers == 0 && (![info exists route_repair_round] || $route_repair_round) 
   # a route that ends with a few markers is taken up again from its wires
   for {set call 1} {$call <= 2 && $markers > 0} {incr call} {
     set markers [route_in_detail]
+  }
+}
+# Where the settings ask for it, the input paths' delay cells are set again
+# on the extracted wires (flow/scripts/port_windows.tcl), as the same ECO, in
+# rounds: the router moves neighbouring wires too, which shifted untouched
+# input paths by up to 19 ps at SS in the first trial on route-11's top.
+if {$markers == 0 && [info exists port_window_rounds]} {
+  source flow/scripts/route_repair.tcl
+  source flow/scripts/port_windows.tcl
+  for {set round 1} {$round <= $port_window_rounds && $markers == 0 && [extract_or_estimate]} {incr round} {
+    set changed [repair_routed set_port_windows]
+    puts "port window round $round: $changed nets routed again"
+    if {$changed == 0} break
+    incr rerouted $changed
+    set markers [route_in_detail]
+    for {set call 1} {$call <= 2 && $markers > 0} {incr call} {
+      set markers [route_in_detail]
+    }
   }
 }
 set antenna_nets [check_antennas -report_file $build/reports/antenna_route.rpt]

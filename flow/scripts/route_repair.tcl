@@ -1,6 +1,13 @@
 # Repairs on the extracted wires of a routed level, as an ECO: data slew to
-# the settings' margin, then only the new and resized cells are legalised and
-# only their nets are routed again.
+# the settings' margin, or the edit that the caller names, then only the new
+# and resized cells are legalised and only their nets are routed again.
+
+proc repair_slew {} {
+  # Slew only: hold was repaired with its margin on the global routes, and a
+  # hold pass here changed 1,678 nets of the top and left 11 shorts in its
+  # densest corner (route-6).
+  repair_design {*}[design_margins]
+}
 
 proc placement_state {} {
   set state [dict create]
@@ -22,16 +29,13 @@ proc net_pin_state {} {
 }
 
 # returns the number of nets routed again
-proc repair_routed {} {
+proc repair_routed {{edit repair_slew}} {
   set before [placement_state]
   set pins_before [net_pin_state]
 
-  # Slew only: hold was repaired with its margin on the global routes, and a
-  # hold pass here changed 1,678 nets of the top and left 11 shorts in its
-  # densest corner (route-6).
   global_route -start_incremental
   tool_options
-  repair_design {*}[design_margins]
+  $edit
 
   # only cells that are new or changed may move
   set locked {}

@@ -157,3 +157,28 @@ set late_buffer_removal 1
 set clock_gate_flavour SL
 # - the logic between input ports and their registers is SLVT.
 set port_logic_flavour SL
+
+# The extraction rules and the technology LEF carry no via resistance. The
+# platform's figures (ohms) go on the cut layers before extraction: without
+# them the top's clocks read about 5% faster than in sign-off, and the port
+# paths' hold at FF up to 7 ps better (post_data in route-12).
+set cut_resistance {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2}
+
+# After routing, the input paths' delay cells are set again from the
+# extracted wires (flow/scripts/port_windows.tcl): route-11's top met hold at
+# FF by up to 44.6 ps on input paths that missed setup at SS by 26.5 ps, and
+# missed hold by 5.4 ps on others. Each round steps down delay cells on the
+# ends under the setup target, as far as the hold margin allows, pads the
+# ends under the hold margin, and routes the changed nets again. Its hold
+# margin is the 5 ps that B0 adds and 1 ps for the flow's hold slack over
+# sign-off's on the top's port paths (0.4 ps at cpl_ready in route-11).
+set port_window_rounds 2
+set port_window_setup_target 3.0
+set port_window_hold_margin 6.0
+# and cells on the paths still short are sized, the clock tree and delay
+# cells held (spine paths 7 to 17 ps short at SS in route-12's sign-off)
+set port_window_sizing 1
+# Data nets over the slew limit are repaired first, to 5% under it: route-12
+# had 103 pins over 140 ps at SS in sign-off, where the slew repair on the
+# global routes had aimed at 110 ps.
+set port_window_slew_margin 5
