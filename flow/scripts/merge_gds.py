@@ -59,7 +59,10 @@ def main():
             print(f"error: orphan cell {cell.name}")
             errors += 1
 
-    merged.write(args.out)
+    # no time stamps, so that a rebuild gives the same file
+    save_options = db.SaveLayoutOptions()
+    save_options.gds2_write_timestamps = False
+    merged.write(args.out, save_options)
     print(f"wrote {args.out}: {sum(1 for _ in merged.each_cell())} cells")
     return 1 if errors else 0
 
