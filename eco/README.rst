@@ -26,7 +26,14 @@ ECO stage
 ---------
 
 ``eco.tcl`` runs once for each level, with SS and FF loaded together, on
-A0's ``final.odb`` and its extracted ``route.spef``.
+A0's ``final.odb`` and its extracted ``route.spef``. ``settings.tcl`` gives
+each level its rounds and the overflow that its incremental global route
+may end with: one round and none for the slice, two rounds and 40 tracks for
+the top. On route-11's top the first round ended its global route 29 tracks
+over the router's adjusted capacity at the spine's south edge, where the
+router still reported free tracks, and detailed routing then closed with 0
+markers (eco-4); the stage fails on any marker. Extraction puts the level's
+via resistances on the cut layers first, as its flow does.
 
 .. list-table::
    :header-rows: 1
@@ -43,15 +50,19 @@ A0's ``final.odb`` and its extracted ``route.spef``.
    * - 3
      - incremental global route opened, data slew repaired to the 110 ps
        limit less 5%, hold repaired to a 5 ps margin at the ends that miss
-       it, the input paths last and from the SLVT delay cells alone, as A0
+       it, the input paths last and from the LVT delay cells alone, as A0
        repairs them, then slew once more
    * - 4
-     - detailed placement with every unchanged cell locked, so that only new
-       and resized cells move
+     - detailed placement with every cell locked that the round has not
+       changed, so that only new and resized cells move
    * - 5
-     - wires of every net whose pins changed or moved destroyed, incremental
-       global route closed (it stops on any overflow), detailed route, taken
-       up again from its wires up to twice while markers remain
+     - wires of every net whose pins changed or moved in the round
+       destroyed, incremental global route closed (it stops on an overflow
+       over the level's allowance), detailed route, taken up again from its
+       wires up to twice while markers remain
+   * - 5a
+     - where the level's ECO settings ask for a further round, extraction
+       of the round's wires and steps 3 to 5 again on them
    * - 6
      - fillers, supply connections, ``final.odb``, ``final.def`` and
        ``final.v``

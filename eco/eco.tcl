@@ -55,6 +55,13 @@ dict for {scene corner} $timing_corners {
 stage_summary eco_start {*}[data_slew]
 timing_report $build/reports eco_start "worst of SS and FF, propagated clocks, A0 parasitics"
 
+# the level's via resistance for extraction, as in its flow
+proc cut_resistance_on {} {
+  if {[info exists ::cut_resistance]} {
+    dict for {layer ohms} $::cut_resistance { [[ord::get_db_tech] findLayer $layer] setResistance $ohms }
+  }
+}
+
 # what A0 holds, to find what the ECO changes
 proc cell_state {} {
   set state [dict create]
@@ -88,80 +95,115 @@ foreach net [[block] getNets] {
 }
 
 # B0 repair on A0's parasitics, with a small margin for the new wires. The
-# input paths come last and take the fast delay cells alone, as in A0.
-global_route -start_incremental
-tool_options
+# input paths come last and take the fast delay cells alone, as in A0. A
+# level's ECO settings may ask for further rounds on the round's own
+# extracted wires, and may let the incremental global route end with some
+# overflow that the detailed route is then to clear.
+source eco/settings.tcl
+set overflow_allowed [eco_setting overflow_allowed]
+set eco_rounds [eco_setting rounds]
 set slew_margin 5
 set hold_margin 5
-repair_design -slew_margin $slew_margin
-set input_nets [expr {[info exists input_hold_cells] ? [input_path_nets] : {}}]
-set input_cells [input_path_cells $input_nets]
-foreach object [concat $input_nets $input_cells] { $object setDoNotTouch 1 }
-unset_dont_use $hold_cells
-repair_timing -hold -hold_margin $hold_margin {*}[eco_hold_options]
-foreach object [concat $input_nets $input_cells] { $object setDoNotTouch 0 }
-if {[llength $input_nets]} {
-  set_dont_use $input_hold_barred
-  unset_dont_use $input_hold_cells
-  repair_timing -hold -hold_margin $hold_margin {*}[eco_hold_options]
-  unset_dont_use $input_hold_barred
-  set_dont_use $dont_use
-  unset_dont_use $hold_cells
-}
-repair_design -slew_margin $slew_margin
-
-# Unchanged cells are locked while the new and resized ones are legalised,
-# so that only those move.
-set locked {}
-foreach inst [[block] getInsts] {
-  set name [$inst getName]
-  if {![dict exists $a0_cells $name] || [$inst getPlacementStatus] ne "PLACED"} continue
-  if {[lindex [dict get $a0_cells $name] 0] ne [[$inst getMaster] getName]} continue
-  $inst setPlacementStatus LOCKED
-  lappend locked $inst
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-
-# wires of every net whose pins changed or moved are routed anew
 set changed [dict create]
-foreach inst [[block] getInsts] {
-  set name [$inst getName]
-  set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-  if {[dict exists $a0_cells $name] && [dict get $a0_cells $name] eq $now} continue
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set changed [$net getName] $net }
-  }
-}
-dict for {name pins} [net_pins] {
-  if {![dict exists $a0_pins $name] || [dict get $a0_pins $name] ne $pins} {
-    dict set changed $name [[block] findNet $name]
-  }
-}
-set destroyed 0
-dict for {name net} $changed {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr destroyed
-  }
-}
-puts "[dict size $changed] nets changed, $destroyed wires destroyed"
 
-set congestion $build/reports/congestion_eco.rpt
-file delete -force $congestion
-global_route -end_incremental -congestion_report_file $congestion
-set overflow [check_overflow $congestion]
+# One round: repair, legalise the new and resized cells, route the changed
+# nets again. Returns the router's markers.
+proc eco_round {round} {
+  global slew_margin hold_margin hold_cells input_hold_cells input_hold_barred dont_use build route_iterations overflow changed
+  set round_cells [cell_state]
+  set round_pins [net_pins]
 
-# A route that ends with a few markers left is taken up again from its wires.
-for {set call 1} {$call <= 3} {incr call} {
-  detailed_route -output_drc $build/reports/eco_drc.rpt -verbose 1 -droute_end_iter $route_iterations
-  set report [open $build/reports/eco_drc.rpt]
-  set markers [regexp -all -line {^\s*violation type:} [read $report]]
-  close $report
-  if {$markers == 0} break
+  global_route -start_incremental
+  tool_options
+  repair_design -slew_margin $slew_margin
+  set input_nets [expr {[info exists input_hold_cells] ? [input_path_nets] : {}}]
+  set input_cells [input_path_cells $input_nets]
+  foreach object [concat $input_nets $input_cells] { $object setDoNotTouch 1 }
+  unset_dont_use $hold_cells
+  repair_timing -hold -hold_margin $hold_margin {*}[eco_hold_options]
+  foreach object [concat $input_nets $input_cells] { $object setDoNotTouch 0 }
+  if {[llength $input_nets]} {
+    set_dont_use $input_hold_barred
+    unset_dont_use $input_hold_cells
+    repair_timing -hold -hold_margin $hold_margin {*}[eco_hold_options]
+    unset_dont_use $input_hold_barred
+    set_dont_use $dont_use
+    unset_dont_use $hold_cells
+  }
+  repair_design -slew_margin $slew_margin
+
+  # Unchanged cells are locked while the new and resized ones are
+  # legalised, so that only those move.
+  set locked {}
+  foreach inst [[block] getInsts] {
+    set name [$inst getName]
+    if {![dict exists $round_cells $name] || [$inst getPlacementStatus] ne "PLACED"} continue
+    if {[lindex [dict get $round_cells $name] 0] ne [[$inst getMaster] getName]} continue
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+
+  # wires of every net whose pins changed or moved are routed anew
+  set round_changed [dict create]
+  foreach inst [[block] getInsts] {
+    set name [$inst getName]
+    set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+    if {[dict exists $round_cells $name] && [dict get $round_cells $name] eq $now} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set round_changed [$net getName] $net }
+    }
+  }
+  dict for {name pins} [net_pins] {
+    if {![dict exists $round_pins $name] || [dict get $round_pins $name] ne $pins} {
+      dict set round_changed $name [[block] findNet $name]
+    }
+  }
+  set destroyed 0
+  dict for {name net} $round_changed {
+    dict set changed $name $net
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr destroyed
+    }
+  }
+  puts "round $round: [dict size $round_changed] nets changed, $destroyed wires destroyed"
+
+  set congestion $build/reports/congestion_eco_$round.rpt
+  file delete -force $congestion
+  global_route -end_incremental -congestion_report_file $congestion
+  set overflow [check_overflow $congestion]
+
+  # A route that ends with a few markers left is taken up again from its wires.
+  for {set call 1} {$call <= 3} {incr call} {
+    detailed_route -output_drc $build/reports/eco_drc.rpt -verbose 1 -droute_end_iter $route_iterations
+    set report [open $build/reports/eco_drc.rpt]
+    set markers [regexp -all -line {^\s*violation type:} [read $report]]
+    close $report
+    if {$markers == 0} break
+  }
+  return $markers
+}
+
+for {set round 1} {$round <= $eco_rounds} {incr round} {
+  set markers [eco_round $round]
+  if {$markers > 0 || $round == $eco_rounds} break
+  # the next round times the new wires
+  cut_resistance_on
+  if {[catch {extract_parasitics -ext_model_file $extraction_rules} message]} {
+    puts "extraction refused after round $round: $message"
+    break
+  }
+  write_spef $build/round_$round.spef
+  dict for {scene corner} $timing_corners {
+    read_spef -corner $scene $build/round_$round.spef
+  }
+  stage_summary eco_round_$round overflow $overflow router_markers $markers {*}[data_slew]
+  timing_report $build/reports eco_round_$round "worst of SS and FF, propagated clocks, round $round extracted"
 }
 
 # fill, supplies and the B0 database
@@ -194,6 +236,7 @@ dict for {name state} $a0_cells {
 # with shorts: the stage then reports on the global route's estimate and
 # fails.
 file delete -force $build/final.spef
+cut_resistance_on
 if {[catch {extract_parasitics -ext_model_file $extraction_rules} message]} {
   puts "extraction refused: $message"
   estimate_parasitics -global_routing
@@ -205,7 +248,7 @@ if {[catch {extract_parasitics -ext_model_file $extraction_rules} message]} {
   }
   set parasitics "extracted, [file tail $extraction_rules]"
 }
-stage_summary eco overflow $overflow router_markers $markers nets_rerouted [dict size $changed] \
+stage_summary eco overflow $overflow router_markers $markers rounds $round nets_rerouted [dict size $changed] \
   {*}[concat {*}[lmap {key value} $counts { list cells_$key $value }]] {*}[data_slew] parasitics $parasitics
 timing_report $build/reports eco "worst of SS and FF, propagated clocks"
 if {$markers > 0 || ![file exists $build/final.spef]} {
