@@ -32,8 +32,7 @@ may end with: one round and none for the slice, two rounds and 40 tracks for
 the top. On route-11's top the first round ended its global route 29 tracks
 over the router's adjusted capacity at the spine's south edge, where the
 router still reported free tracks, and detailed routing then closed with 0
-markers (eco-4); the stage fails on any marker. Extraction puts the level's
-via resistances on the cut layers first, as its flow does.
+markers (eco-4); the stage fails on any marker.
 
 .. list-table::
    :header-rows: 1

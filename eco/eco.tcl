@@ -55,13 +55,6 @@ dict for {scene corner} $timing_corners {
 stage_summary eco_start {*}[data_slew]
 timing_report $build/reports eco_start "worst of SS and FF, propagated clocks, A0 parasitics"
 
-# the level's via resistance for extraction, as in its flow
-proc cut_resistance_on {} {
-  if {[info exists ::cut_resistance]} {
-    dict for {layer ohms} $::cut_resistance { [[ord::get_db_tech] findLayer $layer] setResistance $ohms }
-  }
-}
-
 # what A0 holds, to find what the ECO changes
 proc cell_state {} {
   set state [dict create]
@@ -193,7 +186,6 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   set markers [eco_round $round]
   if {$markers > 0 || $round == $eco_rounds} break
   # the next round times the new wires
-  cut_resistance_on
   if {[catch {extract_parasitics -ext_model_file $extraction_rules} message]} {
     puts "extraction refused after round $round: $message"
     break
@@ -236,7 +228,6 @@ dict for {name state} $a0_cells {
 # with shorts: the stage then reports on the global route's estimate and
 # fails.
 file delete -force $build/final.spef
-cut_resistance_on
 if {[catch {extract_parasitics -ext_model_file $extraction_rules} message]} {
   puts "extraction refused: $message"
   estimate_parasitics -global_routing

@@ -52,9 +52,6 @@ proc route_in_detail {} {
 # the global route's estimate, so that its markers are reported and the
 # finish and GDS can follow.
 proc extract_or_estimate {} {
-  if {[info exists ::cut_resistance]} {
-    dict for {layer ohms} $::cut_resistance { [[ord::get_db_tech] findLayer $layer] setResistance $ohms }
-  }
   if {[catch {extract_parasitics -ext_model_file $::extraction_rules} message]} {
     puts "extraction refused: $message"
     file delete -force $::build/route.spef

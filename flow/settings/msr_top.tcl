@@ -158,12 +158,6 @@ set clock_gate_flavour SL
 # - the logic between input ports and their registers is SLVT.
 set port_logic_flavour SL
 
-# The extraction rules and the technology LEF carry no via resistance. The
-# platform's figures (ohms) go on the cut layers before extraction: without
-# them the top's clocks read about 5% faster than in sign-off, and the port
-# paths' hold at FF up to 7 ps better (post_data in route-12).
-set cut_resistance {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2}
-
 # After routing, the input paths' delay cells are set again from the
 # extracted wires (flow/scripts/port_windows.tcl): route-11's top met hold at
 # FF by up to 44.6 ps on input paths that missed setup at SS by 26.5 ps, and
