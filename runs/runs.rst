@@ -505,6 +505,60 @@ this table.
      - 29
      - 0
      - not read
+   * - route-12 trial
+     - msr_top
+     - port round on route-11's routed top, one round
+     - -25.1
+     - -524
+     - +0.2
+     - 0
+     - 0
+     - not read
+   * - route-12
+     - msr_slice
+     - GDS
+     - +18.7
+     - 0
+     - +9.9
+     - 0
+     - 0
+     - as route-10
+   * - route-12
+     - msr_top
+     - GDS
+     - -25.1
+     - -450
+     - +0.2
+     - 0
+     - 0
+     - not read
+   * - eco-4
+     - msr_top
+     - B0 on route-11, two rounds
+     - -76.4
+     - -1,906
+     - +5.1
+     - 29, then 6
+     - 0
+     - not read
+   * - eco-5
+     - msr_top
+     - B0 on route-12, with setup sizing in each round
+     - -16.9 (A0, sign-off)
+     - not read
+     - -0.7 (A0, sign-off)
+     - 28
+     - 13
+     - not read
+   * - eco-6
+     - msr_top
+     - B0 on route-12, two rounds
+     - -16.9 (A0, sign-off)
+     - not read
+     - -0.7 (A0, sign-off)
+     - 34
+     - 24
+     - not read
 
 At placement, hold is shown before any hold repair. The trials ran the
 top's tree and global-route stages from route-10's placement at six to eight
