@@ -39,8 +39,8 @@ Clocks and resets
 ``clk`` (640 ps) enters at the south-west corner. The MAC cluster's tree
 expects every register to be reached within 650 ps of the pin at SS with the
 5% late derate, with at most 120 ps of skew. The block does not meet that
-yet: in run route-11 the slices' registers and memories are reached at
-637.5 to 646.9 ps and the top's own registers at up to 660.1 ps, with 71.8 ps
+yet: in run route-13 the slices' registers and memories are reached at
+637.5 to 646.9 ps and the top's own registers at up to 660.9 ps, with 72.6 ps
 of skew over the block (flat timing at SS). ``ring_clk`` (4 ns) is asynchronous to ``clk``.
 
 ``rst_n`` and ``ring_rst_n`` are asynchronous, active low, and synchronised
@@ -143,10 +143,13 @@ level      A0 cells  added  resized  moved  removed  added and moved
 msr_slice    27,980      4        0      0        0            0.01%
 =========  ========  =====  =======  =====  =======  ===============
 
-The top's B0 could not be made: its ECO overflowed the global route along
-the spine's south edge, where A0's placement leaves too few tracks for the
-repair's new wires (by 29 tracks on route-11's top in run eco-3, 60 on
-route-10's in eco-2). The allowance is 3% of each level's A0 cells (839 at
-the slice, 3,678 at route-11's top). Until the top's B0 exists, ``make views``
+The top's B0 could not be made. Its ECO crowds the corner of the spine's
+south edge and the header buffers' region, where A0's placement leaves too
+few tracks for the repair's new wires: its global route overflowed there by
+29 tracks on route-11's top (eco-3) and 60 on route-10's (eco-2), and with an
+allowance for that overflow and a second round the detailed route closed on
+route-11's top (eco-4) but not on route-12's or route-13's, which kept 13 to
+24 markers (eco-5 to eco-7). The allowance is 3% of each level's A0 cells (839 at
+the slice, 3,681 at route-13's top). Until the top's B0 exists, ``make views``
 stops at it: ``make views-a0`` builds A0's views of both levels, and
 ``make build/views/b0/msr_slice/msr_slice.v`` the slice's B0 views.

@@ -91,3 +91,17 @@ shift mode's audit had started and was stopped when the work landed, so the
 three checks again have no verdict, and their rows stay open with reasons
 that start with 'tool:'. The figures agree with the estimate above: about
 3 hours a mode, one mode after the other.
+
+Tried again on route-12
+-----------------------
+
+The issue list asked again for every 'tool:' row to be tried. The same
+command (version 1.6d, ``--only sdc,constrained,exceptions``, its own
+``--out``) started on route-12's top at 05:02. It timed the six corner and
+mode sessions by 06:01 and then began the functional mode's audit, which
+had not ended when the work landed at about 08:40; the shift mode's audit
+was still to follow. The command's ``clocks`` check also writes a constraint audit of
+each mode: started with the slack and electrical checks on route-12, it had
+been auditing for an hour when it was stopped, so that route-13's slack and
+electrical checks could run alone. The rows stay open with reasons that
+start with 'tool:', and ``make constraint-coverage`` stands in.

@@ -559,6 +559,33 @@ this table.
      - 34
      - 24
      - not read
+   * - route-13
+     - msr_slice
+     - GDS
+     - +18.7
+     - 0
+     - +9.9
+     - 0
+     - 0
+     - as route-10
+   * - route-13
+     - msr_top
+     - GDS
+     - -3.8
+     - -24.6
+     - +0.2
+     - 0
+     - 0
+     - not read
+   * - eco-7
+     - msr_top
+     - B0 on route-13, two rounds
+     - -5.6 (A0, sign-off)
+     - not read
+     - -0.19 (A0, sign-off)
+     - 21
+     - 13
+     - not read
 
 At placement, hold is shown before any hold repair. The trials ran the
 top's tree and global-route stages from route-10's placement at six to eight
