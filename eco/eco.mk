@@ -5,9 +5,9 @@ ECO_BUILD := $(FLOW_BUILD_ROOT)/b0
 ECO_SLICE := $(ECO_BUILD)/msr_slice
 ECO_TOP := $(ECO_BUILD)/msr_top
 ECO_SLICE_VIEWS := $(ECO_SLICE)/views
-ECO_FILES := eco/eco.mk eco/eco.tcl eco/settings.tcl eco/constraints/b0_limits.sdc $(FLOW_COMMON) $(ROUTE_HELPERS)
+ECO_FILES := eco/eco.mk eco/eco.tcl eco/settings.tcl eco/constraints/b0_limits.sdc $(FLOW_COMMON) $(ROUTE_HELPERS) $(EXTRACT_FILES)
 eco_env = FLOW_LEVEL=$1 FLOW_BUILD=$(ECO_BUILD)/$1 FLOW_THREADS=$(FLOW_THREADS) PLATFORM_DIR=$(PLATFORM_DIR) \
-  BLOCK_VIEWS=$(ECO_SLICE_VIEWS)
+  BLOCK_VIEWS=$(ECO_SLICE_VIEWS) FLOW_EXTRACTOR=$(FLOW_EXTRACTOR)
 
 # $(call eco_stage,LEVEL,EXTRA_INPUTS)
 define eco_stage

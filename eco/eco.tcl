@@ -7,6 +7,7 @@ source flow/scripts/corners.tcl
 source flow/scripts/stage_report.tcl
 source flow/scripts/timing_report.tcl
 source flow/scripts/hold_repair.tcl
+source flow/scripts/parasitics.tcl
 
 set start_db $::env(ECO_START_DB)
 set start_spef $::env(ECO_START_SPEF)
@@ -186,11 +187,10 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   set markers [eco_round $round]
   if {$markers > 0 || $round == $eco_rounds} break
   # the next round times the new wires
-  if {[catch {extract_parasitics -ext_model_file $extraction_rules} message]} {
+  if {[catch {extract_wires $build/round_$round.spef} message]} {
     puts "extraction refused after round $round: $message"
     break
   }
-  write_spef $build/round_$round.spef
   dict for {scene corner} $timing_corners {
     read_spef -corner $scene $build/round_$round.spef
   }
@@ -228,16 +228,15 @@ dict for {name state} $a0_cells {
 # with shorts: the stage then reports on the global route's estimate and
 # fails.
 file delete -force $build/final.spef
-if {[catch {extract_parasitics -ext_model_file $extraction_rules} message]} {
+if {[catch {extract_wires $build/final.spef} message]} {
   puts "extraction refused: $message"
   estimate_parasitics -global_routing
   set parasitics "estimated from the global route, extraction refused"
 } else {
-  write_spef $build/final.spef
   dict for {scene corner} $timing_corners {
     read_spef -corner $scene $build/final.spef
   }
-  set parasitics "extracted, [file tail $extraction_rules]"
+  set parasitics "extracted by OpenROAD, [file tail $extraction_rules]"
 }
 stage_summary eco overflow $overflow router_markers $markers rounds $round nets_rerouted [dict size $changed] \
   {*}[concat {*}[lmap {key value} $counts { list cells_$key $value }]] {*}[data_slew] parasitics $parasitics

@@ -25,8 +25,17 @@ endef
 stage_script = $(firstword $(wildcard flow/scripts/$2_$1.tcl) flow/scripts/$2.tcl)
 ROUTE_HELPERS := flow/scripts/corners.tcl flow/scripts/stage_report.tcl flow/scripts/timing_report.tcl flow/scripts/hold_repair.tcl \
   flow/scripts/route_repair.tcl flow/scripts/port_windows.tcl
+# Routed wires are extracted by OpenROAD's extractor (flow/scripts/parasitics.tcl).
+FLOW_EXTRACTOR ?= openroad
+EXTRACT_FILES := flow/scripts/parasitics.tcl flow/scripts/extract.tcl
 stage_env = FLOW_LEVEL=$1 FLOW_BUILD=$(FLOW_BUILD_ROOT)/$1 FLOW_THREADS=$(FLOW_THREADS) \
-  PLATFORM_DIR=$(PLATFORM_DIR) BLOCK_VIEWS=$(SLICE_VIEWS)
+  PLATFORM_DIR=$(PLATFORM_DIR) BLOCK_VIEWS=$(SLICE_VIEWS) FLOW_EXTRACTOR=$(FLOW_EXTRACTOR)
+
+# Every stage of the top times the slice by its views, so each depends on
+# their content, the timing views as well as the abstract.
+SLICE_VIEW_CORNERS := SS TT FF
+SLICE_VIEW_FILES := $(SLICE_VIEWS)/msr_slice.lef $(foreach corner,$(SLICE_VIEW_CORNERS),$(SLICE_VIEWS)/msr_slice_$(corner).lib)
+LEVEL_INPUTS_msr_top := $(SLICE_VIEW_FILES)
 
 # synthesis
 $(SLICE_BUILD)/stamps/synth.sum: $(MSR_RTL) flow/constraints/msr_slice_flow.sdc flow/constraints/msr_slice_func.sdc tools/tools.mk tools/synth/synth.tcl flow-force
@@ -42,7 +51,7 @@ $(TOP_BUILD)/synth/msr_top.v: $(TOP_BUILD)/stamps/synth.sum
 # layout stages: $(call layout_stage,LEVEL,STAGE,INPUT,EXTRA_INPUTS[,SCRIPT])
 # SCRIPT names the stage's script where it differs from the stage
 define layout_stage
-$(FLOW_BUILD_ROOT)/$1/stamps/$2.sum: $3 $4 $(call stage_script,$1,$(or $5,$2)) flow/settings/$1.tcl $(FLOW_COMMON) \
+$(FLOW_BUILD_ROOT)/$1/stamps/$2.sum: $3 $4 $(call stage_script,$1,$(or $5,$2)) flow/settings/$1.tcl $(FLOW_COMMON) $(LEVEL_INPUTS_$1) \
     flow/constraints/$1_flow.sdc flow/constraints/$1_func.sdc flow-force
 	$$(call content_sum,$$@,$$(filter-out flow-force,$$^))
 $(FLOW_BUILD_ROOT)/$1/$2.odb: $(FLOW_BUILD_ROOT)/$1/stamps/$2.sum
@@ -59,7 +68,7 @@ $(eval $(call layout_stage,msr_slice,pdn,$(SLICE_BUILD)/floorplan.odb))
 $(eval $(call layout_stage,msr_slice,scan,$(SLICE_BUILD)/pdn.odb))
 $(eval $(call layout_stage,msr_slice,place,$(SLICE_BUILD)/scan.odb))
 $(eval $(call layout_stage,msr_slice,cts,$(SLICE_BUILD)/place.odb,$(ROUTE_HELPERS) flow/scripts/clock_tree.tcl flow/scripts/port_buffers.tcl))
-$(eval $(call layout_stage,msr_slice,route,$(SLICE_BUILD)/cts.odb,$(ROUTE_HELPERS)))
+$(eval $(call layout_stage,msr_slice,route,$(SLICE_BUILD)/cts.odb,$(ROUTE_HELPERS) $(EXTRACT_FILES)))
 $(eval $(call layout_stage,msr_slice,final,$(SLICE_BUILD)/route.odb,,finish))
 
 # the route stage writes the extracted parasitics beside its database, and
@@ -70,7 +79,6 @@ $(FLOW_BUILD_ROOT)/%/final.def: $(FLOW_BUILD_ROOT)/%/final.odb ;
 # The slice's abstract and timing views for the top, from its routed
 # database, one session a corner, since a session with several corners
 # loaded gives every view the slow clock-to-output.
-SLICE_VIEW_CORNERS := SS TT FF
 $(SLICE_BUILD)/stamps/views.sum: $(SLICE_BUILD)/final.odb $(SLICE_BUILD)/route.spef flow/scripts/views.tcl $(FLOW_COMMON) \
     flow/settings/msr_slice.tcl flow/constraints/msr_slice_func.sdc flow-force
 	$(call content_sum,$@,$(filter-out flow-force,$^))
@@ -82,13 +90,14 @@ $(SLICE_VIEWS)/msr_slice.lef: $(SLICE_BUILD)/stamps/views.sum
 	  || (tail -30 $(SLICE_BUILD)/logs/views_$(corner).log; exit 1);)
 .PHONY: msr_slice-views
 msr_slice-views: $(SLICE_VIEWS)/msr_slice.lef
+$(SLICE_VIEWS)/msr_slice_%.lib: $(SLICE_VIEWS)/msr_slice.lef ;
 
 $(eval $(call layout_stage,msr_top,floorplan,$(TOP_BUILD)/synth/msr_top.v,$(SLICE_VIEWS)/msr_slice.lef))
 $(eval $(call layout_stage,msr_top,pdn,$(TOP_BUILD)/floorplan.odb))
 $(eval $(call layout_stage,msr_top,scan,$(TOP_BUILD)/pdn.odb))
 $(eval $(call layout_stage,msr_top,place,$(TOP_BUILD)/scan.odb))
 $(eval $(call layout_stage,msr_top,cts,$(TOP_BUILD)/place.odb,$(ROUTE_HELPERS) flow/scripts/clock_tree.tcl flow/scripts/port_buffers.tcl flow/scripts/trunk_msr_top.tcl))
-$(eval $(call layout_stage,msr_top,route,$(TOP_BUILD)/cts.odb,$(ROUTE_HELPERS)))
+$(eval $(call layout_stage,msr_top,route,$(TOP_BUILD)/cts.odb,$(ROUTE_HELPERS) $(EXTRACT_FILES)))
 $(eval $(call layout_stage,msr_top,final,$(TOP_BUILD)/route.odb,,finish))
 
 .PHONY: msr_slice-synth msr_top-synth

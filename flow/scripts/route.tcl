@@ -48,17 +48,17 @@ proc route_in_detail {} {
   return $markers
 }
 
-# Extraction refuses a layout with shorts. The stage then still ends, with
-# the global route's estimate, so that its markers are reported and the
+# Extraction may refuse a layout with shorts. The stage then still ends,
+# with the global route's estimate, so that its markers are reported and the
 # finish and GDS can follow.
+source flow/scripts/parasitics.tcl
 proc extract_or_estimate {} {
-  if {[catch {extract_parasitics -ext_model_file $::extraction_rules} message]} {
+  if {[catch {extract_wires $::build/route.spef} message]} {
     puts "extraction refused: $message"
     file delete -force $::build/route.spef
     estimate_wires -global_routing
     return 0
   }
-  write_spef $::build/route.spef
   dict for {scene corner} $::timing_corners {
     read_spef -corner $scene $::build/route.spef
   }
@@ -124,7 +124,7 @@ save_stage route
 
 # timing on extracted parasitics, the file read for each corner
 if {[extract_or_estimate]} {
-  set parasitics "extracted, [file tail $extraction_rules]"
+  set parasitics "extracted by OpenROAD, [file tail $extraction_rules]"
   set timing "worst of SS and FF, propagated clocks, extracted"
 } else {
   set parasitics "estimated from the global route, extraction refused"
