@@ -32,7 +32,11 @@ may end with: one round and none for the slice, two rounds and 40 tracks for
 the top. On route-11's top the first round ended its global route 29 tracks
 over the router's adjusted capacity at the spine's south edge, where the
 router still reported free tracks, and detailed routing then closed with 0
-markers (eco-4); the stage fails on any marker.
+markers (eco-4); the stage fails on any marker. At the top the slew repair
+takes LVT buffers only (``slew_barred``): on route-11 its RVT buffers on the
+spine paths cost 76 ps of setup at SS (eco-4), and on route-13 it took 286
+RVT BUFx2 cells (eco-7). Extraction is OpenROAD's, as in the flow
+(``flow/scripts/parasitics.tcl``).
 
 .. list-table::
    :header-rows: 1
@@ -58,7 +62,9 @@ markers (eco-4); the stage fails on any marker.
      - wires of every net whose pins changed or moved in the round
        destroyed, incremental global route closed (it stops on an overflow
        over the level's allowance), detailed route, taken up again from its
-       wires up to twice while markers remain
+       wires up to twice while markers remain; markers still left then have
+       the signal nets that they name (clock nets aside) routed again from
+       a new incremental global route, up to ``marker_clearings`` times
    * - 5a
      - where the level's ECO settings ask for a further round, extraction
        of the round's wires and steps 3 to 5 again on them

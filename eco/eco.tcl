@@ -109,7 +109,10 @@ proc eco_round {round} {
 
   global_route -start_incremental
   tool_options
+  set slew_barred [eco_setting slew_barred]
+  if {[llength $slew_barred]} { set_dont_use $slew_barred }
   repair_design -slew_margin $slew_margin
+  if {[llength $slew_barred]} { unset_dont_use $slew_barred; set_dont_use $dont_use }
   set input_nets [expr {[info exists input_hold_cells] ? [input_path_nets] : {}}]
   set input_cells [input_path_cells $input_nets]
   foreach object [concat $input_nets $input_cells] { $object setDoNotTouch 1 }
@@ -124,7 +127,9 @@ proc eco_round {round} {
     set_dont_use $dont_use
     unset_dont_use $hold_cells
   }
+  if {[llength $slew_barred]} { set_dont_use $slew_barred }
   repair_design -slew_margin $slew_margin
+  if {[llength $slew_barred]} { unset_dont_use $slew_barred; set_dont_use $dont_use; unset_dont_use $hold_cells }
 
   # Unchanged cells are locked while the new and resized ones are
   # legalised, so that only those move.
@@ -174,13 +179,51 @@ proc eco_round {round} {
 
   # A route that ends with a few markers left is taken up again from its wires.
   for {set call 1} {$call <= 3} {incr call} {
-    detailed_route -output_drc $build/reports/eco_drc.rpt -verbose 1 -droute_end_iter $route_iterations
-    set report [open $build/reports/eco_drc.rpt]
-    set markers [regexp -all -line {^\s*violation type:} [read $report]]
-    close $report
+    set markers [eco_detailed_route]
     if {$markers == 0} break
   }
+  # Markers still left: the signal nets that they name lose their wires and
+  # are routed again from a new incremental global route. Clock nets keep
+  # theirs, since the tree is frozen.
+  for {set clearing 1} {$markers > 0 && $clearing <= [eco_setting marker_clearings]} {incr clearing} {
+    set nets [marker_nets $build/reports/eco_drc.rpt]
+    global_route -start_incremental
+    set destroyed 0
+    foreach net $nets {
+      dict set changed [$net getName] $net
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr destroyed
+      }
+    }
+    puts "round $round, clearing $clearing: $markers markers, $destroyed nets routed again"
+    global_route -end_incremental -congestion_report_file $build/reports/congestion_eco_${round}_clear_$clearing.rpt
+    set markers [eco_detailed_route]
+  }
   return $markers
+}
+
+proc eco_detailed_route {} {
+  detailed_route -output_drc $::build/reports/eco_drc.rpt -verbose 1 -droute_end_iter $::route_iterations
+  set report [open $::build/reports/eco_drc.rpt]
+  set markers [regexp -all -line {^\s*violation type:} [read $report]]
+  close $report
+  return $markers
+}
+
+# the signal nets named by the router's markers, clock and supply nets aside
+proc marker_nets {report_file} {
+  set report [open $report_file]
+  set text [read $report]
+  close $report
+  set nets [dict create]
+  foreach {- name} [regexp -all -inline {net:(\S+)} $text] {
+    set net [[block] findNet $name]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK} || [$net isSpecial]} continue
+    dict set nets $name $net
+  }
+  if {![dict size $nets]} { puts "the markers in $report_file name no signal net" }
+  dict values $nets
 }
 
 for {set round 1} {$round <= $eco_rounds} {incr round} {

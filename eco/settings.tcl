@@ -8,10 +8,20 @@
 # routed in detail with 0 markers; the stage fails on any router marker. Its
 # slew repair on A0's parasitics left 116 nets over 110 ps once routed, which
 # a second round on the extracted wires takes up.
+#
+# At the top, the slew repair's buffers are LVT: on route-13 it took 286 RVT
+# BUFx2 cells, and on route-11 the RVT buffers on the spine paths from the
+# slices into the placement crossbar cost 76 ps of setup at SS (eco-4).
+#
+# Router markers left after the detailed route's calls are cleared by
+# routing the nets that they name again, from a new incremental global
+# route, up to marker_clearings times: on route-13 the top's detailed route
+# kept 13 markers (7 shorts, 6 end-of-line spacings on M5 to M7) between
+# pairs of nets at the spine's south edge after three calls (eco-7).
 proc eco_setting {key} {
   set settings {
-    msr_slice {rounds 1 overflow_allowed 0}
-    msr_top {rounds 2 overflow_allowed 40}
+    msr_slice {rounds 1 overflow_allowed 0 slew_barred {} marker_clearings 2}
+    msr_top {rounds 2 overflow_allowed 40 slew_barred {BUF*_ASAP7_75t_R} marker_clearings 2}
   }
   dict get $settings $::level $key
 }

@@ -18,7 +18,7 @@ msr_slice-b0,core_area_um2,14194.5
 msr_slice-b0,die_area_um2,14714.5
 msr_slice-b0,excepted_endpoints,4
 msr_slice-b0,exceptions,4
-msr_slice-b0,hold_slack_ns,0.004835
+msr_slice-b0,hold_slack_ns,0.005262
 msr_slice-b0,period_ns,0.64
 msr_slice-b0,power_mw,140.449
 msr_slice-b0,setup_slack_ns,0.020317
