@@ -23,8 +23,9 @@ define content_sum
 endef
 
 stage_script = $(firstword $(wildcard flow/scripts/$2_$1.tcl) flow/scripts/$2.tcl)
-ROUTE_HELPERS := flow/scripts/corners.tcl flow/scripts/stage_report.tcl flow/scripts/timing_report.tcl flow/scripts/hold_repair.tcl \
-  flow/scripts/route_repair.tcl flow/scripts/port_windows.tcl
+# the helpers that the tree's and the route's scripts source
+CTS_HELPERS := flow/scripts/corners.tcl flow/scripts/stage_report.tcl flow/scripts/timing_report.tcl flow/scripts/hold_repair.tcl
+ROUTE_HELPERS := $(CTS_HELPERS) flow/scripts/route_repair.tcl flow/scripts/port_windows.tcl
 # Routed wires are extracted by OpenROAD's extractor (flow/scripts/parasitics.tcl).
 FLOW_EXTRACTOR ?= openroad
 EXTRACT_FILES := flow/scripts/parasitics.tcl flow/scripts/extract.tcl
@@ -67,7 +68,7 @@ $(eval $(call layout_stage,msr_slice,floorplan,$(SLICE_BUILD)/synth/msr_slice.v)
 $(eval $(call layout_stage,msr_slice,pdn,$(SLICE_BUILD)/floorplan.odb))
 $(eval $(call layout_stage,msr_slice,scan,$(SLICE_BUILD)/pdn.odb))
 $(eval $(call layout_stage,msr_slice,place,$(SLICE_BUILD)/scan.odb))
-$(eval $(call layout_stage,msr_slice,cts,$(SLICE_BUILD)/place.odb,$(ROUTE_HELPERS) flow/scripts/clock_tree.tcl flow/scripts/port_buffers.tcl))
+$(eval $(call layout_stage,msr_slice,cts,$(SLICE_BUILD)/place.odb,$(CTS_HELPERS) flow/scripts/clock_tree.tcl flow/scripts/port_buffers.tcl))
 $(eval $(call layout_stage,msr_slice,route,$(SLICE_BUILD)/cts.odb,$(ROUTE_HELPERS) $(EXTRACT_FILES)))
 $(eval $(call layout_stage,msr_slice,final,$(SLICE_BUILD)/route.odb,,finish))
 
@@ -96,7 +97,7 @@ $(eval $(call layout_stage,msr_top,floorplan,$(TOP_BUILD)/synth/msr_top.v,$(SLIC
 $(eval $(call layout_stage,msr_top,pdn,$(TOP_BUILD)/floorplan.odb))
 $(eval $(call layout_stage,msr_top,scan,$(TOP_BUILD)/pdn.odb))
 $(eval $(call layout_stage,msr_top,place,$(TOP_BUILD)/scan.odb))
-$(eval $(call layout_stage,msr_top,cts,$(TOP_BUILD)/place.odb,$(ROUTE_HELPERS) flow/scripts/clock_tree.tcl flow/scripts/port_buffers.tcl flow/scripts/trunk_msr_top.tcl))
+$(eval $(call layout_stage,msr_top,cts,$(TOP_BUILD)/place.odb,$(CTS_HELPERS) flow/scripts/clock_tree.tcl flow/scripts/port_buffers.tcl flow/scripts/trunk_msr_top.tcl))
 $(eval $(call layout_stage,msr_top,route,$(TOP_BUILD)/cts.odb,$(ROUTE_HELPERS) $(EXTRACT_FILES)))
 $(eval $(call layout_stage,msr_top,final,$(TOP_BUILD)/route.odb,,finish))
 

@@ -49,16 +49,26 @@ proc fast_cell_delay {name out} {
 }
 
 # Ends are kept by name, since paths found before an edit do not outlive it.
+# The search's slack bound is in the constraints' unit, ps: given in
+# seconds up to route-14, it took only the ends with negative slack, so the
+# rounds left ends between 0 and the setup target and the hold margin.
 proc failing_input_ends {target} {
   set names {}
-  foreach path_end [find_timing_paths -path_delay max -corner slow -slack_max [expr {$target * 1e-12}] \
+  foreach path_end [find_timing_paths -path_delay max -corner slow -slack_max $target \
       -group_path_count 100000 -endpoint_path_count 1] {
     if {[input_path_end $path_end]} { lappend names [get_full_name [get_property $path_end endpoint]] }
   }
   return $names
 }
 
-proc trim_port_delays {target margin} {
+# A delay cell that an input path shares with other ends is stepped down
+# while the failing end keeps the hold margin and the cell's other ends stay
+# within the pad reach under it; pad_port_holds then pads those ends before
+# their registers. On route-14's top the ready inputs' delay cells sat before
+# the first gate of a fanout of four, so one end with 9.8 ps of hold kept
+# plc6_ready 23.5 ps short of setup into its bay's output stage, whose own
+# hold was 25.9 ps.
+proc trim_port_delays {target margin {reach 0.0}} {
   set ladder [port_delay_ladder]
   set stepped 0
   set removed 0
@@ -76,18 +86,31 @@ proc trim_port_delays {target margin} {
           set master [port_cell_master $name]
           set step [lsearch -exact $ladder $master]
           if {$step < 0} break
+          if {$step == 0 && [info exists ::port_buffer_cell] && [string match port_buffer_* $name]} {
+            # a port buffer that hold repair made a delay cell goes back to
+            # the port buffers' own cell
+            replace_cell $name $::port_buffer_cell
+            if {[get_property $end_pin slack_min] < $margin || [get_property $out slack_min] < $margin - $reach} {
+              replace_cell $name $master
+              incr taken_back
+            } else {
+              incr stepped
+            }
+            break
+          }
           if {$step == 0} {
             # the smallest goes if the margin survives its delay, with 1 ps
             # for the wire that joins its two nets
             set delay [fast_cell_delay $name $out]
-            if {$delay ne "" && [get_property $out slack_min] - $delay - 1.0 >= $margin} {
+            if {$delay ne "" && [get_property $end_pin slack_min] - $delay - 1.0 >= $margin
+                && [get_property $out slack_min] - $delay - 1.0 >= $margin - $reach} {
               remove_buffers $name
               incr removed
             }
             break
           }
           replace_cell $name [lindex $ladder [expr {$step - 1}]]
-          if {[get_property $out slack_min] < $margin} {
+          if {[get_property $end_pin slack_min] < $margin || [get_property $out slack_min] < $margin - $reach} {
             replace_cell $name $master
             incr taken_back
             break
@@ -110,7 +133,7 @@ proc pad_port_holds {target margin} {
   set added 0
   set short 0
   set ends {}
-  foreach path_end [find_timing_paths -path_delay min -corner fast -slack_max [expr {$margin * 1e-12}] \
+  foreach path_end [find_timing_paths -path_delay min -corner fast -slack_max $margin \
       -group_path_count 100000 -endpoint_path_count 1] {
     if {[input_path_end $path_end]} { lappend ends [get_full_name [get_property $path_end endpoint]] }
   }
@@ -176,7 +199,8 @@ proc set_port_windows {} {
   if {[info exists ::port_window_slew_margin]} {
     repair_design -slew_margin $::port_window_slew_margin {*}[wire_limits]
   }
-  trim_port_delays $target $margin
+  set reach [expr {[info exists ::port_window_pad_reach] ? $::port_window_pad_reach : 0.0}]
+  trim_port_delays $target $margin $reach
   pad_port_holds $target $margin
   if {[info exists ::port_window_sizing] && $::port_window_sizing} {
     size_short_paths $target

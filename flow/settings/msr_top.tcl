@@ -169,6 +169,12 @@ set port_logic_flavour SL
 set port_window_rounds 2
 set port_window_setup_target 3.0
 set port_window_hold_margin 6.0
+# A delay cell that a failing input path shares with other ends may be
+# stepped down while those ends stay within 20 ps under the hold margin,
+# which the pads before their registers then restore: route-14's ready
+# inputs missed setup by up to 23.5 ps behind shared delay cells (a trial on
+# its routed top met every input path with 41 steps and 35 pads).
+set port_window_pad_reach 20.0
 # and cells on the paths still short are sized, the clock tree and delay
 # cells held (spine paths 7 to 17 ps short at SS in route-12's sign-off)
 set port_window_sizing 1
