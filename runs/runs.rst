@@ -586,6 +586,33 @@ this table.
      - 21
      - 13
      - not read
+   * - route-14
+     - msr_slice
+     - GDS
+     - +20.2
+     - 0
+     - +9.8
+     - 0
+     - 0
+     - as route-10
+   * - eco-8
+     - msr_slice
+     - B0 on route-14's parasitics, one round
+     - +20.2
+     - 0
+     - +5.3
+     - 0
+     - 0
+     - not read
+   * - route-14
+     - msr_top
+     - GDS
+     - -23.5
+     - -82.7
+     - +2.4
+     - 0
+     - 0
+     - not read
 
 At placement, hold is shown before any hold repair. The trials ran the
 top's tree and global-route stages from route-10's placement at six to eight
