@@ -120,10 +120,10 @@ requirements and the changed specification, and gave T1 to T3.
      - 370 plus 220 ps nominal, and the bay branch leaves the trunk at the
        spine centre.
      - ``make flat-timing``: insertion 663 to 671 ps in run route-1,
-       650.5 to 674.1 ps in route-2 and 637.5 to 660.9 ps in route-13
-       against 650 ps (missed at the top's own sinks, listed in
-       ``signoff/pending``), skew 61.4 ps overall in route-2 and 72.6 ps in
-       route-13
+       650.5 to 674.1 ps in route-2, 637.5 to 660.9 ps in route-13 and
+       627.4 to 645.8 ps in route-15 against 650 ps (met in route-15),
+       skew 61.4 ps overall in route-2, 72.6 ps in route-13 and 67.4 ps in
+       route-15
    * - R13
      - Slice M5 straps only over the macros leave most M1 and M2 rails
        without vias, so the grid, IR drop and LVS fail.

@@ -38,10 +38,10 @@ Clocks and resets
 
 ``clk`` (640 ps) enters at the south-west corner. The MAC cluster's tree
 expects every register to be reached within 650 ps of the pin at SS with the
-5% late derate, with at most 120 ps of skew. The block does not meet that
-yet: in run route-13 the slices' registers and memories are reached at
-637.5 to 646.9 ps and the top's own registers at up to 660.9 ps, with 72.6 ps
-of skew over the block (flat timing at SS). ``ring_clk`` (4 ns) is asynchronous to ``clk``.
+5% late derate, with at most 120 ps of skew. In run route-15 the slices'
+registers and memories are reached at 627.4 to 634.4 ps and the top's own
+registers at up to 645.8 ps, with 67.4 ps of skew over the block (flat
+timing at SS, on OpenROAD's extraction of both levels). ``ring_clk`` (4 ns) is asynchronous to ``clk``.
 
 ``rst_n`` and ``ring_rst_n`` are asynchronous, active low, and synchronised
 inside the block. Each must stay low for at least 4 cycles of its clock. At
@@ -149,7 +149,9 @@ few tracks for the repair's new wires: its global route overflowed there by
 29 tracks on route-11's top (eco-3) and 60 on route-10's (eco-2), and with an
 allowance for that overflow and a second round the detailed route closed on
 route-11's top (eco-4) but not on route-12's or route-13's, which kept 13 to
-24 markers (eco-5 to eco-7). The allowance is 3% of each level's A0 cells (839 at
-the slice, 3,681 at route-13's top). Until the top's B0 exists, ``make views``
+24 markers (eco-5 to eco-7). On route-15's top the global route ended with
+no overflow, and the detailed route kept 12 markers at the north-west
+corner of ``u_slice0`` (eco-8). The allowance is 3% of each level's A0
+cells (839 at the slice, 3,834 at route-15's top). Until the top's B0 exists, ``make views``
 stops at it: ``make views-a0`` builds A0's views of both levels, and
 ``make build/views/b0/msr_slice/msr_slice.v`` the slice's B0 views.

@@ -613,6 +613,33 @@ this table.
      - 0
      - 0
      - not read
+   * - route-15
+     - msr_slice
+     - GDS
+     - +20.2
+     - 0
+     - +9.8
+     - 0
+     - 0
+     - as route-10
+   * - route-15
+     - msr_top
+     - GDS
+     - +0.3
+     - 0
+     - +3.6
+     - 0
+     - 0
+     - not read
+   * - eco-8
+     - msr_top
+     - B0 on route-15, LVT slew buffers, marker clearings
+     - -5.9
+     - -105.9
+     - +5.1
+     - 0
+     - 12
+     - not read
 
 At placement, hold is shown before any hold repair. The trials ran the
 top's tree and global-route stages from route-10's placement at six to eight
