@@ -89,6 +89,12 @@ takes no delay cell without missing setup; it meets hold with 3.6 ps at FF.
      - not run
      - 97,341 bits, 0 errors
 
+A clean clone of commit 1bb0657 built the same layout again in CI
+(``.ci/run`` with an empty HOME, 3,035 s, passed): equal final DEF
+checksums at both levels (top ``c6c65be3``, slice ``fa40168c``), and a top
+``route.spef`` equal but for the ``*DATE`` line that OpenROAD's writer puts
+in its header.
+
 ``make targets`` passed with no miss. The hold cells rose from 14,602
 (route-13) to 17,426, 6.72% of the top's cell area against the limit of
 7%. The rounds' 36 pads are few of them; the rest came from the hold repair
