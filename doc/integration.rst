@@ -54,7 +54,12 @@ Power
 One supply pair, VDD and VSS. The block's supply pins are its M7 straps,
 which run north-south over the whole die at a 21.6 um pitch. The chip grid
 connects to them from M8. The block's share of the static drop is 3% of the
-supply at SS: 2.0% for the top's grid and 1.0% inside each slice.
+supply at SS: 2.0% for the top's grid and 1.0% inside each slice. The
+slice meets its share (0.54% on VDD, 0.69% on VSS). The top does not yet:
+the sign-off command read 3.51% on VDD and 3.14% on VSS in run route-15,
+static with ideal supplies at the M7 pins, in one row of posting port
+buffers and delay cells between the last M5 strap (x 661.27 um) and the
+core's east edge (x 670.25 um); elsewhere the top stays under 2%.
 
 Timing
 ------

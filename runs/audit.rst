@@ -105,3 +105,16 @@ each mode: started with the slack and electrical checks on route-12, it had
 been auditing for an hour when it was stopped, so that route-13's slack and
 electrical checks could run alone. The rows stay open with reasons that
 start with 'tool:', and ``make constraint-coverage`` stands in.
+
+Tried again on route-13
+-----------------------
+
+The issue list asked again for every 'tool:' row to be tried. The same
+command (version 1.6d, ``--only sdc,constrained,exceptions``, ``-j 2``,
+its own ``--out``) started on route-13's top at 09:06, while route-14 and
+route-15 were built; their constraints are the same files. It timed the
+six corner and mode sessions by 09:58 and then began the functional mode's
+audit, which ended at 12:38 (2 h 40 min); the shift mode's audit followed
+and had not ended when the work landed, so the three checks again have no
+verdict. Their rows stay open with reasons that start with 'tool:'. The
+``clocks`` check was left out of route-15's runs for the same reason.

@@ -148,8 +148,73 @@ which ``make targets`` now meets.
 The command's other checks on route-15 were started after these, in two
 runs of their own: the DRC (``--only drc``, 10 jobs) and every other group
 but the constraint audit's (``sdc``, ``constrained``, ``exceptions`` and
-``clocks``, which audits the constraints too). Their results are in the
-section below as far as they had come when the work landed.
+``clocks``, which audits the constraints too).
+
+The DRC ran the kit's deck on 463 of the die's 2,312 windows, drawn by the
+command, in 45 minutes:
+
+.. code-block:: text
+
+   FAIL  drc          3 of 4 items passed, 2709 s
+         fail pending/rule/M4.W.3: nothing fails under the pending row msr_top:drc:rule/M4.W.3: remove the row
+         note: the deck ran on 463 of the die's 2312 windows; --seed draws others
+         note: 218340 markers lie in 14 rules that stock blocks break too, and are not judged
+
+No judged rule fails in the drawn windows, and the M4.W.3 markers of
+route-2 at the slice memories' strap vias are gone, so that row is taken
+out of ``signoff/pending``. The other windows were not checked.
+
+The other groups (``--only`` with every check but ``drc``, ``slack``,
+``electrical``, ``sdc``, ``constrained``, ``exceptions`` and ``clocks``;
+4 jobs, 2 hours):
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  size         2 of 2 items passed, 102 s
+   PASS  design       14 of 14 items passed, 103 s
+   PASS  structure    6 of 6 items passed, 134 s
+   PASS  bench        13 of 13 items passed, 175 s
+   PASS  coverage     3 of 3 items passed, 183 s
+   PASS  equiv        6 of 6 items passed, 337 s
+   PASS  rtl          6 of 6 items passed, 444 s
+   PASS  gatesim      18 of 18 items passed, 1176 s
+   PASS  mutants      2 of 2 items passed, 1444 s
+   PASS  crossings    7 of 7 items passed, 1516 s
+   PASS  placement    4 of 4 items passed, 3169 s
+   PASS  power        4 of 4 items passed, 3527 s
+   PASS  grid         7 of 7 items passed, 4226 s
+   PASS  lvs          7 of 7 items passed, 4481 s
+   PASS  macros       7 of 7 items passed, 4788 s
+   PASS  parasitics   3 of 3 items passed, 5234 s
+   PASS  corners      11 of 11 items passed, 5234 s
+   PASS  routing      6 of 6 items passed, 7084 s
+   PASS  goals        3 of 3 items passed, 0 s
+   FAIL  ir           0 of 2 items passed, 6341 s
+         fail drop/VDD: 3.5132 % (at most 2), 22.1 mV at hold267492 (669.951, 188.19)
+         fail drop/VSS: 3.1398 % (at most 2), 19.8 mV at hold267492 (669.951, 187.92)
+         note: static, with ideal supplies: VDD over its 97 pin shapes on M7; VSS over its 97 pin shapes on M7
+   FAIL  levels       0 of 1 items passed, 0 s
+         fail msr_slice: no run of its own has judged this GDS; see 'signoff help levels'
+   SIGNOFF FAIL msr_top (not signed off): 20 passed; failed: ir, levels; not applicable: frozen, antenna, rebuilt, faults
+
+This is the first report of the IR check at the top. Its 36 cell supply
+pins over 2% all lie in one row, y 188.2 um, between x 663 and 670.2 um:
+the posting port buffers and their delay cells beside the east edge's pins.
+The last M5 strap of the top's grid stands at x 661.27 um and the core ends
+at 670.25 um, so these cells hang on about 9 um of M1 and M2 rail, which is
+fed from the west alone. The cure is in the top's grid or floorplan (a
+strap at the core's east edge, or the host region kept clear of that
+band), a change of A0 that was not made in this session; both rows stand
+in ``signoff/pending``. The ``levels`` check wants the slice's own run in
+the same build folder; the slice's sign-off lay in the folder of route-10,
+so the slice's full sign-off was run again in route-15's folder (``signoff
+run signoff/msr_slice.toml``: SIGNOFF PASS, 29 checks, its record check
+equal to ``runs/signoff.csv``), and then the top's ``levels`` check alone
+passed (``--only levels``: PASS, 1 of 1 items).
+
+Not run on route-15: the ``clocks`` check and the constraint audit
+(``runs/audit.rst``), so no whole run of the command stands for the top.
 
 B0 on route-15 (eco-8)
 ----------------------
