@@ -115,6 +115,19 @@ its own ``--out``) started on route-13's top at 09:06, while route-14 and
 route-15 were built; their constraints are the same files. It timed the
 six corner and mode sessions by 09:58 and then began the functional mode's
 audit, which ended at 12:38 (2 h 40 min); the shift mode's audit followed
-and had not ended when the work landed, so the three checks again have no
-verdict. Their rows stay open with reasons that start with 'tool:'. The
-``clocks`` check was left out of route-15's runs for the same reason.
+and ended at about 14:44, 5 h 38 min after the start:
+
+.. code-block:: text
+
+   PASS  exceptions   3 of 3 items passed, 20277 s
+   PASS  constrained  19 of 19 items passed, 20277 s
+         note: timed by set_max_delay alone, with no port budget: ring_rst_n, rst_n
+   PASS  sdc          23 of 23 items passed, 20279 s
+   figures: timed_endpoints=1.203e+05 exceptions=14 excepted_endpoints=680 max_delays_ns=0.64
+
+So the three checks pass on route-13's top, whose constraint files are
+those of route-14 and route-15 (no change to ``flow/constraints`` since),
+and their 'tool:' rows are taken out of ``signoff/pending``. They were not
+run on route-15's layout itself. The ``clocks`` check, which audits the
+constraints too, was left out of route-15's runs for its time and has not
+reported on the top.

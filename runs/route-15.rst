@@ -213,8 +213,10 @@ run signoff/msr_slice.toml``: SIGNOFF PASS, 29 checks, its record check
 equal to ``runs/signoff.csv``), and then the top's ``levels`` check alone
 passed (``--only levels``: PASS, 1 of 1 items).
 
-Not run on route-15: the ``clocks`` check and the constraint audit
-(``runs/audit.rst``), so no whole run of the command stands for the top.
+Not run on route-15: the ``clocks`` check and the constraint audit; the
+audit's three checks passed on route-13's top, whose constraints are the
+same files (``runs/audit.rst``). No whole run of the command stands for the
+top.
 
 B0 on route-15 (eco-8)
 ----------------------
