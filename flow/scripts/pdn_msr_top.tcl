@@ -11,6 +11,14 @@ define_pdn_grid -name core -voltage_domains CORE -pins M7
 add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M5 -width $m5_width -spacing 0.072 -pitch $m5_pitch -offset 1.2
+# The pitch leaves the last M5 strap 9 um short of the core's east edge, and
+# the posting port buffers and their delay cells there hung on M1 and M2
+# rail fed from the west alone: 3.51% static drop on VDD (route-15's IR
+# check). One more strap just inside the east edge feeds them; pdngen
+# carries the M6 straps to it.
+set core [[block] getCoreArea]
+set east_offset [expr {[microns [expr {[$core xMax] - [$core xMin]}]] - 1.2 - $m5_width}]
+add_pdn_stripe -grid core -layer M5 -width $m5_width -spacing 0.072 -pitch $m5_pitch -offset $east_offset -number_of_straps 1
 add_pdn_stripe -grid core -layer M6 -width $m6_width -spacing 0.096 -pitch $m6_pitch -offset 1.2
 add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing 0.128 -pitch $m7_pitch -offset 2.0 -extend_to_boundary
 add_pdn_connect -grid core -layers {M1 M2}
