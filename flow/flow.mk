@@ -25,7 +25,7 @@ endef
 stage_script = $(firstword $(wildcard flow/scripts/$2_$1.tcl) flow/scripts/$2.tcl)
 # the helpers that the tree's and the route's scripts source
 CTS_HELPERS := flow/scripts/corners.tcl flow/scripts/stage_report.tcl flow/scripts/timing_report.tcl flow/scripts/hold_repair.tcl
-ROUTE_HELPERS := $(CTS_HELPERS) flow/scripts/route_repair.tcl flow/scripts/port_windows.tcl
+ROUTE_HELPERS := $(CTS_HELPERS) flow/scripts/route_repair.tcl flow/scripts/port_windows.tcl flow/scripts/route_markers.tcl
 # Routed wires are extracted by OpenROAD's extractor (flow/scripts/parasitics.tcl).
 FLOW_EXTRACTOR ?= openroad
 EXTRACT_FILES := flow/scripts/parasitics.tcl flow/scripts/extract.tcl

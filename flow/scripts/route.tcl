@@ -3,6 +3,7 @@ source flow/scripts/corners.tcl
 source flow/scripts/stage_report.tcl
 source flow/scripts/timing_report.tcl
 source flow/scripts/hold_repair.tcl
+source flow/scripts/route_markers.tcl
 set ::clock_tree_built 1
 open_corners cts
 set_routing_layers -signal $min_layer-$max_layer -clock $min_layer-$max_layer
@@ -68,11 +69,26 @@ proc extract_or_estimate {} {
 
 # A route that ends with a few markers is taken up again from its wires:
 # route-7's top ended its 16 iterations with 10, and a further call from its
-# wires closed them.
-set markers [route_in_detail]
-for {set call 1} {$call <= 2 && $markers > 0} {incr call} {
+# wires closed them. Markers still left after three calls name nets that
+# lose their wires and are routed again from a new incremental global route,
+# up to route_clearings times: route-16's top kept 12 markers after three
+# calls, at the west edge's pins and where the spine's south edge meets the
+# bay (shorts and end-of-line spacings on M3 to M7).
+if {![info exists route_clearings]} { set route_clearings 2 }
+proc route_closed {} {
   set markers [route_in_detail]
+  for {set call 1} {$call <= 2 && $markers > 0} {incr call} {
+    set markers [route_in_detail]
+  }
+  for {set clearing 1} {$markers > 0 && $clearing <= $::route_clearings} {incr clearing} {
+    set nets [marker_nets $::build/reports/route_drc.rpt]
+    set destroyed [route_nets_again $nets $::build/reports/congestion_route_clear_$clearing.rpt]
+    puts "clearing $clearing: $markers markers, $destroyed nets routed again"
+    set markers [route_in_detail]
+  }
+  return $markers
 }
+set markers [route_closed]
 
 # Detailed routing leaves some data nets slower than the global route's
 # estimate (up to 152 ps against the 110 ps repair target in route-4), so
@@ -81,11 +97,7 @@ set rerouted 0
 if {$markers == 0 && (![info exists route_repair_round] || $route_repair_round) && [extract_or_estimate]} {
   source flow/scripts/route_repair.tcl
   set rerouted [repair_routed]
-  set markers [route_in_detail]
-  # a route that ends with a few markers is taken up again from its wires
-  for {set call 1} {$call <= 2 && $markers > 0} {incr call} {
-    set markers [route_in_detail]
-  }
+  set markers [route_closed]
 }
 # Where the settings ask for it, the input paths' delay cells are set again
 # on the extracted wires (flow/scripts/port_windows.tcl), as the same ECO, in
@@ -99,10 +111,7 @@ if {$markers == 0 && [info exists port_window_rounds]} {
     puts "port window round $round: $changed nets routed again"
     if {$changed == 0} break
     incr rerouted $changed
-    set markers [route_in_detail]
-    for {set call 1} {$call <= 2 && $markers > 0} {incr call} {
-      set markers [route_in_detail]
-    }
+    set markers [route_closed]
   }
 }
 set antenna_nets [check_antennas -report_file $build/reports/antenna_route.rpt]
