@@ -94,11 +94,11 @@ msr_slice-views: $(SLICE_VIEWS)/msr_slice.lef
 $(SLICE_VIEWS)/msr_slice_%.lib: $(SLICE_VIEWS)/msr_slice.lef ;
 
 $(eval $(call layout_stage,msr_top,floorplan,$(TOP_BUILD)/synth/msr_top.v,$(SLICE_VIEWS)/msr_slice.lef))
-$(eval $(call layout_stage,msr_top,pdn,$(TOP_BUILD)/floorplan.odb))
+$(eval $(call layout_stage,msr_top,pdn,$(TOP_BUILD)/floorplan.odb,flow/scripts/grid_msr_top.tcl))
 $(eval $(call layout_stage,msr_top,scan,$(TOP_BUILD)/pdn.odb))
 $(eval $(call layout_stage,msr_top,place,$(TOP_BUILD)/scan.odb))
 $(eval $(call layout_stage,msr_top,cts,$(TOP_BUILD)/place.odb,$(CTS_HELPERS) flow/scripts/clock_tree.tcl flow/scripts/port_buffers.tcl flow/scripts/trunk_msr_top.tcl))
-$(eval $(call layout_stage,msr_top,route,$(TOP_BUILD)/cts.odb,$(ROUTE_HELPERS) $(EXTRACT_FILES)))
+$(eval $(call layout_stage,msr_top,route,$(TOP_BUILD)/cts.odb,$(ROUTE_HELPERS) $(EXTRACT_FILES) flow/scripts/grid_msr_top.tcl))
 $(eval $(call layout_stage,msr_top,final,$(TOP_BUILD)/route.odb,,finish))
 
 .PHONY: msr_slice-synth msr_top-synth

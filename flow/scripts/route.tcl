@@ -8,6 +8,21 @@ set ::clock_tree_built 1
 open_corners cts
 set_routing_layers -signal $min_layer-$max_layer -clock $min_layer-$max_layer
 
+# Grid straps that the level draws only once its cells stand, so that they
+# move none (flow/scripts/grid_msr_top.tcl): the grid is defined again with
+# them, its wiring taken up and built anew.
+if {[file exists flow/scripts/grid_$level.tcl]} {
+  source flow/scripts/grid_$level.tcl
+  define_top_grid
+  add_east_strap
+  pdngen -ripup
+  pdngen
+  connect_supplies
+  foreach net {VDD VSS} {
+    check_power_grid -net $net -error_file $build/reports/grid_route_$net.rpt
+  }
+}
+
 # Global route. The router goes on past an overflow that it cannot clear,
 # so the stage stops here on any overflow in its report, and detailed
 # routing never starts on a congested route.
