@@ -8,6 +8,7 @@ source flow/scripts/stage_report.tcl
 source flow/scripts/timing_report.tcl
 source flow/scripts/hold_repair.tcl
 source flow/scripts/parasitics.tcl
+source flow/scripts/route_markers.tcl
 
 set start_db $::env(ECO_START_DB)
 set start_spef $::env(ECO_START_SPEF)
@@ -23,6 +24,21 @@ proc data_slew {} {
   }
   report_check_types -max_slew -violators > $::build/reports/slew_violators.txt
   list worst_data_slew_ps [format %.1f $worst] slew_violations [sta::max_slew_violation_count]
+}
+
+# Extracted wires for every corner. The port budgets count from the register
+# nearest the mean clock arrival, which the constraints choose as they are
+# read: where the level's settings ask for it, they are read again once the
+# wires stand, as in A0's flow and in the sign-off. Read before the wires
+# only, they counted route-15's top input paths from another register and
+# gave them 5.6 ps of setup miss at SS (eco-8) that A0's sign-off did not.
+proc read_wires {spef} {
+  dict for {scene corner} $::timing_corners {
+    read_spef -corner $scene $spef
+  }
+  if {[info exists ::budgets_with_wires] && $::budgets_with_wires} {
+    read_sdc $::eco_sdc
+  }
 }
 
 # A0's routed database, timed on its extracted parasitics
@@ -50,9 +66,7 @@ if {![regexp -line {^set_max_transition 110\.0+ \[current_design\]$} $text]} {
 load_wire_values
 set_dont_use $dont_use
 set_routing_layers -signal $min_layer-$max_layer -clock $min_layer-$max_layer
-dict for {scene corner} $timing_corners {
-  read_spef -corner $scene $start_spef
-}
+read_wires $start_spef
 stage_summary eco_start {*}[data_slew]
 timing_report $build/reports eco_start "worst of SS and FF, propagated clocks, A0 parasitics"
 
@@ -109,10 +123,7 @@ proc eco_round {round} {
 
   global_route -start_incremental
   tool_options
-  set slew_barred [eco_setting slew_barred]
-  if {[llength $slew_barred]} { set_dont_use $slew_barred }
-  repair_design -slew_margin $slew_margin
-  if {[llength $slew_barred]} { unset_dont_use $slew_barred; set_dont_use $dont_use }
+  eco_repair_design
   set input_nets [expr {[info exists input_hold_cells] ? [input_path_nets] : {}}]
   set input_cells [input_path_cells $input_nets]
   foreach object [concat $input_nets $input_cells] { $object setDoNotTouch 1 }
@@ -127,9 +138,7 @@ proc eco_round {round} {
     set_dont_use $dont_use
     unset_dont_use $hold_cells
   }
-  if {[llength $slew_barred]} { set_dont_use $slew_barred }
-  repair_design -slew_margin $slew_margin
-  if {[llength $slew_barred]} { unset_dont_use $slew_barred; set_dont_use $dont_use; unset_dont_use $hold_cells }
+  eco_repair_design
 
   # Unchanged cells are locked while the new and resized ones are
   # legalised, so that only those move.
@@ -177,7 +186,13 @@ proc eco_round {round} {
   global_route -end_incremental -congestion_report_file $congestion
   set overflow [check_overflow $congestion]
 
-  # A route that ends with a few markers left is taken up again from its wires.
+  return [eco_route $round 1]
+}
+
+# The detailed route of a round, with its router markers returned. A route
+# that ends with a few markers left is taken up again from its wires.
+proc eco_route {round reroute_all} {
+  global build changed
   for {set call 1} {$call <= 3} {incr call} {
     set markers [eco_detailed_route]
     if {$markers == 0} break
@@ -200,7 +215,43 @@ proc eco_round {round} {
     global_route -end_incremental -congestion_report_file $build/reports/congestion_eco_${round}_clear_$clearing.rpt
     set markers [eco_detailed_route]
   }
+  # Markers still left: every signal net loses its wires and is routed
+  # again from a new global route, as in A0's route, with the clock nets'
+  # wires kept. On route-15's top (eco-8) 7 to 12 markers stayed at the
+  # corner where the spine's south edge meets the bay beside u_slice0, and
+  # routing again the 1,538 nets near them left 172, while A0's whole route
+  # of the same corner closed.
+  if {$markers > 0 && $reroute_all && [eco_setting reroute_all]} {
+    global_route -start_incremental
+    set destroyed 0
+    foreach net [[block] getNets] {
+      if {[$net getSigType] in {POWER GROUND CLOCK} || [$net isSpecial]} continue
+      dict set changed [$net getName] $net
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr destroyed
+      }
+    }
+    puts "round $round: $markers markers left, $destroyed signal nets routed again"
+    global_route -end_incremental -congestion_report_file $build/reports/congestion_eco_${round}_all.rpt
+    for {set call 1} {$call <= 3} {incr call} {
+      set markers [eco_detailed_route]
+      if {$markers == 0} break
+    }
+  }
   return $markers
+}
+
+# Slew repair with the level's barred cells and the hold delay cells barred:
+# with the delay cells free, route-15's top took an HB3xp67 as a slew buffer
+# on a spine net from u_slice3 in the second round, 122.8 ps at SS and a
+# setup miss of 85.9 ps (trial of eco-9).
+proc eco_repair_design {} {
+  set barred [concat [eco_setting slew_barred] $::hold_cells]
+  set_dont_use $barred
+  repair_design -slew_margin $::slew_margin
+  unset_dont_use $barred
+  set_dont_use $::dont_use
 }
 
 proc eco_detailed_route {} {
@@ -211,20 +262,6 @@ proc eco_detailed_route {} {
   return $markers
 }
 
-# the signal nets named by the router's markers, clock and supply nets aside
-proc marker_nets {report_file} {
-  set report [open $report_file]
-  set text [read $report]
-  close $report
-  set nets [dict create]
-  foreach {- name} [regexp -all -inline {net:(\S+)} $text] {
-    set net [[block] findNet $name]
-    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK} || [$net isSpecial]} continue
-    dict set nets $name $net
-  }
-  if {![dict size $nets]} { puts "the markers in $report_file name no signal net" }
-  dict values $nets
-}
 
 for {set round 1} {$round <= $eco_rounds} {incr round} {
   set markers [eco_round $round]
@@ -234,11 +271,42 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     puts "extraction refused after round $round: $message"
     break
   }
-  dict for {scene corner} $timing_corners {
-    read_spef -corner $scene $build/round_$round.spef
-  }
+  read_wires $build/round_$round.spef
   stage_summary eco_round_$round overflow $overflow router_markers $markers {*}[data_slew]
   timing_report $build/reports eco_round_$round "worst of SS and FF, propagated clocks, round $round extracted"
+}
+
+# The input paths' delay cells are set again on the ECO's own extracted
+# wires, as in A0's route stage (flow/scripts/port_windows.tcl), where the
+# level's settings ask for it: the top's input paths are closed to 3 ps, and
+# the repairs' new wires moved them by up to 10 ps at SS (eco-9 trials).
+# Delay cells and slew buffers are barred from the slew repair there too.
+set port_rounds 0
+set port_nets 0
+if {$markers == 0 && [info exists port_window_rounds]} {
+  source flow/scripts/route_repair.tcl
+  source flow/scripts/port_windows.tcl
+  proc eco_port_windows {} {
+    set barred [concat [eco_setting slew_barred] $::hold_cells]
+    set_dont_use $barred
+    set_port_windows
+    unset_dont_use $barred
+    set_dont_use $::dont_use
+  }
+  for {set port_round 1} {$port_round <= $port_window_rounds} {incr port_round} {
+    if {[catch {extract_wires $build/port_$port_round.spef} message]} {
+      puts "extraction refused before port round $port_round: $message"
+      break
+    }
+    read_wires $build/port_$port_round.spef
+    set port_changed [repair_routed eco_port_windows]
+    puts "port round $port_round: $port_changed nets routed again"
+    if {$port_changed == 0} break
+    incr port_rounds
+    incr port_nets $port_changed
+    set markers [eco_route port_$port_round 0]
+    if {$markers > 0} break
+  }
 }
 
 # fill, supplies and the B0 database
@@ -276,12 +344,11 @@ if {[catch {extract_wires $build/final.spef} message]} {
   estimate_parasitics -global_routing
   set parasitics "estimated from the global route, extraction refused"
 } else {
-  dict for {scene corner} $timing_corners {
-    read_spef -corner $scene $build/final.spef
-  }
+  read_wires $build/final.spef
   set parasitics "extracted by OpenROAD, [file tail $extraction_rules]"
 }
 stage_summary eco overflow $overflow router_markers $markers rounds $round nets_rerouted [dict size $changed] \
+  port_rounds $port_rounds port_nets_rerouted $port_nets \
   {*}[concat {*}[lmap {key value} $counts { list cells_$key $value }]] {*}[data_slew] parasitics $parasitics
 timing_report $build/reports eco "worst of SS and FF, propagated clocks"
 if {$markers > 0 || ![file exists $build/final.spef]} {

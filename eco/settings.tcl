@@ -18,10 +18,14 @@
 # route, up to marker_clearings times: on route-13 the top's detailed route
 # kept 13 markers (7 shorts, 6 end-of-line spacings on M5 to M7) between
 # pairs of nets at the spine's south edge after three calls (eco-7).
+#
+# Markers that outlast the clearings are taken up by routing every signal
+# net again (reroute_all): on route-15's top 7 to 12 markers stayed at
+# u_slice0's north-west corner after the clearings (eco-8).
 proc eco_setting {key} {
   set settings {
-    msr_slice {rounds 1 overflow_allowed 0 slew_barred {} marker_clearings 2}
-    msr_top {rounds 2 overflow_allowed 40 slew_barred {BUF*_ASAP7_75t_R} marker_clearings 2}
+    msr_slice {rounds 1 overflow_allowed 0 slew_barred {} marker_clearings 2 reroute_all 0}
+    msr_top {rounds 2 overflow_allowed 40 slew_barred {BUF*_ASAP7_75t_R} marker_clearings 2 reroute_all 1}
   }
   dict get $settings $::level $key
 }
