@@ -38,7 +38,8 @@ Clocks and resets
 
 ``clk`` (640 ps) enters at the south-west corner. The MAC cluster's tree
 expects every register to be reached within 650 ps of the pin at SS with the
-5% late derate, with at most 120 ps of skew. In run route-15 the slices'
+5% late derate, with at most 120 ps of skew. In run route-15, whose tree
+and placement route-18 keeps (its wires differ and were not timed flat), the slices'
 registers and memories are reached at 627.4 to 634.4 ps and the top's own
 registers at up to 645.8 ps, with 67.4 ps of skew over the block (flat
 timing at SS, on OpenROAD's extraction of both levels). ``ring_clk`` (4 ns) is asynchronous to ``clk``.
@@ -55,11 +56,11 @@ One supply pair, VDD and VSS. The block's supply pins are its M7 straps,
 which run north-south over the whole die at a 21.6 um pitch. The chip grid
 connects to them from M8. The block's share of the static drop is 3% of the
 supply at SS: 2.0% for the top's grid and 1.0% inside each slice. The
-slice meets its share (0.54% on VDD, 0.69% on VSS). The top does not yet:
-the sign-off command read 3.51% on VDD and 3.14% on VSS in run route-15,
-static with ideal supplies at the M7 pins, in one row of posting port
-buffers and delay cells between the last M5 strap (x 661.27 um) and the
-core's east edge (x 670.25 um); elsewhere the top stays under 2%.
+slice meets its share (0.54% on VDD, 0.69% on VSS), and so does the top in
+run route-18: the sign-off command read 1.54% on VDD and 1.81% on VSS,
+static with ideal supplies at the M7 pins. The top's grid has an M5 strap
+pair just inside the core's east edge (x about 669 um), beside the posting
+port cells, which without it read 3.51% in run route-15.
 
 Timing
 ------
@@ -140,23 +141,30 @@ B0 is the same block, closed again by ECO for the revised aging guidance: a
 hold uncertainty of 10 ps at SS and FF and a data-net transition of at most
 110 ps. Outline, pins, macros, clock tree, power and port budgets are those
 of A0. In run eco-2 the slice's B0 was made and signed off, and its netlist
-was proved equal to the RTL and to A0's:
+was proved equal to the RTL and to A0's; eco-8 and eco-10 made it again
+with the same layout. In run eco-10 the top's B0 was made on route-18's
+top, with 0 router markers, and its netlist was proved equal to the RTL and
+to A0's (``make eco-count``):
 
 =========  ========  =====  =======  =====  =======  ===============
 level      A0 cells  added  resized  moved  removed  added and moved
 =========  ========  =====  =======  =====  =======  ===============
 msr_slice    27,980      4        0      0        0            0.01%
+msr_top     128,758    219      177     58        0            0.22%
 =========  ========  =====  =======  =====  =======  ===============
 
-The top's B0 could not be made. Its ECO crowds the corner of the spine's
-south edge and the header buffers' region, where A0's placement leaves too
-few tracks for the repair's new wires: its global route overflowed there by
-29 tracks on route-11's top (eco-3) and 60 on route-10's (eco-2), and with an
-allowance for that overflow and a second round the detailed route closed on
-route-11's top (eco-4) but not on route-12's or route-13's, which kept 13 to
-24 markers (eco-5 to eco-7). On route-15's top the global route ended with
-no overflow, and the detailed route kept 12 markers at the north-west
-corner of ``u_slice0`` (eco-8). The allowance is 3% of each level's A0
-cells (839 at the slice, 3,834 at route-15's top). Until the top's B0 exists, ``make views``
-stops at it: ``make views-a0`` builds A0's views of both levels, and
-``make build/views/b0/msr_slice/msr_slice.v`` the slice's B0 views.
+``make views`` builds the hand-off views of both revisions at both levels;
+on route-18 and eco-10 it wrote all four sets (GDS, abstract, Liberty at
+SS, TT and FF, netlist, SPEF for each corner and the SDC of each mode).
+
+The top's ECO had failed to close its route until eco-10. The corner where
+the spine's south edge meets the header buffers' region beside
+``u_slice0`` leaves few tracks for the repair's new wires: the global route
+overflowed there on route-10's and route-11's tops (eco-2, eco-3), and the
+detailed route kept 7 to 24 markers on route-12's to route-15's (eco-5 to
+eco-8). The ECO now routes again, in turn, the nets that the markers name
+and then every signal net, keeping the clock nets' wires, and sets the input
+paths' delay cells again on its own extracted wires; on route-18's top its
+second detailed-route call closed the route without either fallback. The
+allowance is 3% of each level's A0 cells (839 at the slice, 3,862 at
+route-18's top).

@@ -46,7 +46,9 @@ RVT BUFx2 cells (eco-7). Extraction is OpenROAD's, as in the flow
      - work
    * - 1
      - the B0 figures checked in the constraints as read, then timing of A0
-       under them (``summary_eco_start.txt``)
+       under them on its parasitics, the constraints read again once the
+       wires stand where the level's settings ask for it, as in A0's flow
+       (``summary_eco_start.txt``)
    * - 2
      - fillers removed; clock nets and the cells that drive them marked
        dont_touch
@@ -54,7 +56,9 @@ RVT BUFx2 cells (eco-7). Extraction is OpenROAD's, as in the flow
      - incremental global route opened, data slew repaired to the 110 ps
        limit less 5%, hold repaired to a 5 ps margin at the ends that miss
        it, the input paths last and from the LVT delay cells alone, as A0
-       repairs them, then slew once more
+       repairs them, then slew once more; the slew repairs never take a
+       delay cell (an HB3 taken on a spine net cost 85.9 ps of setup in a
+       trial on route-15's top, eco-9)
    * - 4
      - detailed placement with every cell locked that the round has not
        changed, so that only new and resized cells move
@@ -64,10 +68,19 @@ RVT BUFx2 cells (eco-7). Extraction is OpenROAD's, as in the flow
        over the level's allowance), detailed route, taken up again from its
        wires up to twice while markers remain; markers still left then have
        the signal nets that they name (clock nets aside) routed again from
-       a new incremental global route, up to ``marker_clearings`` times
+       a new incremental global route, up to ``marker_clearings`` times;
+       markers still left after that have every signal net routed again
+       from a new global route, the clock nets keeping their wires, where
+       the level's setting ``reroute_all`` asks for it (the top)
    * - 5a
      - where the level's ECO settings ask for a further round, extraction
        of the round's wires and steps 3 to 5 again on them
+   * - 5b
+     - where the level's flow settings name input-path rounds (the top),
+       the rounds of A0's route stage (``flow/scripts/port_windows.tcl``)
+       on the ECO's own extracted wires: delay cells on the input paths
+       stepped down or added so that each end meets the 3 ps setup target
+       and the hold margin, then steps 4 and 5 without ``reroute_all``
    * - 6
      - fillers, supply connections, ``final.odb``, ``final.def`` and
        ``final.v``

@@ -640,6 +640,51 @@ this table.
      - 0
      - 12
      - not read
+   * - route-16
+     - msr_top
+     - GDS, east-edge M5 strap in the pdn stage
+     - -38.8
+     - -1,149.5
+     - +4.5
+     - 0
+     - 12
+     - not read
+   * - route-17
+     - msr_top
+     - GDS, as route-16 with marker clearings
+     - -38.8
+     - -1,149.5
+     - +4.5
+     - 0
+     - 22
+     - not read
+   * - route-18
+     - msr_top
+     - GDS, east-edge strap drawn by the route stage
+     - +0.9
+     - 0
+     - +0.9
+     - 0
+     - 0
+     - not read
+   * - eco-9
+     - msr_top
+     - B0 trials on route-15 (three), the last one
+     - +3.0
+     - 0
+     - +4.4
+     - 7
+     - 0
+     - not read
+   * - eco-10
+     - msr_top
+     - B0 on route-18, input-path rounds
+     - +3.0
+     - 0
+     - +5.0
+     - 0
+     - 0
+     - not read
 
 At placement, hold is shown before any hold repair. The trials ran the
 top's tree and global-route stages from route-10's placement at six to eight
