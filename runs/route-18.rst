@@ -206,9 +206,28 @@ The project's layout targets on route-18 (``make layout-targets-one
 TARGET_ONE=msr_top``): 128,750 cells in the top, 352,462 over the block,
 hold cells 18,083 (6.92% of the top's cell area, against 7%; route-15
 6.72%), SLVT 26.1% at the top and 16.6% over the block, worst clock-net
-slew 49.1 ps. The flat-timing and scan-shift targets were not run again:
-the tree, placement and scan chains are route-15's, the wires and the input
-paths' delay cells are not.
+slew 49.1 ps. ``make flat-timing`` (both netlists with their extracted
+parasitics, flat):
+
+.. code-block:: text
+
+   flat_timing final SS func   setup_wns_ps 1.0    hold_wns_ps 6.6
+     insertion_u_slice0_ps 638.7 ... insertion_u_slice6_ps 631.4, skew 49.0 in each slice
+     insertion_top_ps 651.7   skew_top_ps 55.7
+     MISS clock insertion 651.7 ps in top
+     insertion_all_ps 651.7   skew_all_ps 69.4
+   flat_timing final FF func   setup_wns_ps 127.0  hold_wns_ps 0.9
+   flat_timing final SS shift  setup_wns_ps 317.3  hold_wns_ps 6.6
+   flat_timing final FF shift  setup_wns_ps 468.4  hold_wns_ps 0.9
+
+The insertion target misses by 1.7 ps at the top's own registers:
+route-15, with the same placement and tree cells, reached 645.8 ps there
+and 627.4 to 634.4 ps in the slices; with route-18's wires every group
+arrives 4 to 6 ps later (slices 631.4 to 638.7 ps). Which wires add the
+delay was not traced; the clock nets were routed again with the strap and
+the rounds' changes round them. The miss stands in ``signoff/pending``
+(``insertion_ps``); B0 freezes the tree and was not measured. The
+scan-shift target was not run again: the scan chains are route-15's.
 
 CI on a clean clone of commit 4eacbb4 (``.ci/run`` with an empty HOME)
 rebuilt route-18 with equal final DEF checksums at both levels (top
