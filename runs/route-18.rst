@@ -223,9 +223,16 @@ parasitics, flat):
 The insertion target misses by 1.7 ps at the top's own registers:
 route-15, with the same placement and tree cells, reached 645.8 ps there
 and 627.4 to 634.4 ps in the slices; with route-18's wires every group
-arrives 4 to 6 ps later (slices 631.4 to 638.7 ps). Which wires add the
-delay was not traced; the clock nets were routed again with the strap and
-the rounds' changes round them. The miss stands in ``signoff/pending``
+arrives 4 to 6 ps later (slices 631.4 to 638.7 ps). The clock path to the
+latest sink, ``g_bay[3].u_bay.u_buffer.head_data[89]``, read by the layout
+tool on each run's final database and parasitics at SS, is 5.9 ps later
+(645.8 against 651.7 ps): 3.0 ps of it by the end of the hand-placed trunk
+(``clktrunk_5``, most in its first three stages) and the rest spread at
+0.2 to 1.6 ps a stage over the 14 tree stages after it. The tree's cells
+and places are the same, so the difference lies in the clock nets' wires,
+which the route stage laid anew in a global route that also sees the new
+strap and its vias; the layers and lengths of those wires were not
+compared. The miss stands in ``signoff/pending``
 (``insertion_ps``); B0 freezes the tree and was not measured. The
 scan-shift target was not run again: the scan chains are route-15's.
 
