@@ -344,6 +344,26 @@ msr_top-b0-equivalence`` proved the B0 netlist equal to the RTL and to
 route-18's (29 s), and ``make layout-targets-one`` on eco-10's database
 counted 18,238 hold cells, 6.97% of the top's cell area against 7%. ``make
 views`` built the hand-off views of both revisions at both levels (1 min
-50 s). The ``msr_top-b0`` row is taken out of ``signoff/pending``. The B0
-top's other checks (DRC, IR drop, LVS, grid, routing, clocks, the
-constraint audit and the rest) have not run, so B0's top is not signed off.
+50 s). The ``msr_top-b0`` row is taken out of ``signoff/pending``.
+
+Further parts of B0's sign-off, run after the above (the slice's B0 run
+again in route-18's folder first, for the ``levels`` check):
+
+.. code-block:: text
+
+   signoff run signoff/msr_slice_b0.toml -j 2
+   SIGNOFF PASS msr_slice-b0: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+   --only levels                                   PASS  levels  1 of 1 items passed, 56 s
+   --only drc -j 5, 463 of 2,312 windows drawn     PASS  drc     3 of 3 items passed, 3361 s
+   --only lock,size,...,routing,goals -j 4 (24 checks)
+     PASS  lock, size, structure, design, bench, coverage, equiv, rtl,
+           placement, gatesim, crossings, mutants (12 checks)
+     then the run's own process was ended by the kernel for memory (13.8 GB,
+     with the DRC and IR runs beside it) before power, grid, lvs, macros,
+     parasitics, corners, routing and goals reported
+
+Those eight checks and the IR check were started again at 21:50 and had
+not reported when this record was written. The ``clocks`` check and the
+constraint audit have not run on B0's top, so B0's top is not signed
+off.
