@@ -122,10 +122,18 @@ e21ca0f's).
          fail pending/drop/VSS: nothing fails under the pending row msr_top:ir:drop/VSS: remove the row
          note: static, with ideal supplies: VDD over its 97 pin shapes on M7; VSS over its 97 pin shapes on M7
 
-Both supplies now meet 2%: VDD 3.51% to 1.54%, VSS 3.14% to 1.81%. The
-worst VDD pin is still in the east edge's row, now beside the new strap;
-the worst VSS pin is a clock buffer at the bay's west edge, where the margin
-is 0.19 points. The two IR rows are taken out of ``signoff/pending``.
+Both supplies met 2% in this run: VDD 3.51% to 1.54%, VSS 3.14% to 1.81%.
+But this run, like route-15's, counted the slices at 0 W: the slice's own
+run was not yet in route-18's build folder, and the command then takes a
+hard block's power from its Liberty view alone (route-15's power check
+notes it; the top's power was 30.3 mW there and 1,154 mW in route-18's
+later run, with each slice at the 140.4 mW of its own run). The IR run of
+B0's top, after the slice's run stood in the folder, counted the slices and
+failed at 2.91% on VDD and 2.99% on VSS at ``u_slice2`` (below), so the top's
+grid misses its 2% share with the slices' current, and the strap fixed only
+the east edge's row. The IR rows were first taken out of
+``signoff/pending`` on this run's figures and are back in it with B0's; the
+check on route-18 with the slices counted was started at 22:00.
 
 ``--only slack,electrical`` (4 jobs, 46 minutes):
 
@@ -348,6 +356,18 @@ views`` built the hand-off views of both revisions at both levels (1 min
 
 Further parts of B0's sign-off, run after the above (the slice's B0 run
 again in route-18's folder first, for the ``levels`` check):
+
+``--only ir`` (2 jobs, 41 minutes), each slice counted at the 140.4 mW of
+its own run:
+
+.. code-block:: text
+
+   FAIL  ir           0 of 2 items passed, 2442 s
+         fail drop/VDD: 2.91 % (at most 2), 18.3 mV at u_slice2 (465.33, 63.014)
+         fail drop/VSS: 2.9938 % (at most 2), 18.9 mV at u_slice2 (465.33, 62.63)
+         note: static, with ideal supplies: VDD over its 97 pin shapes on M7; VSS over its 97 pin shapes on M7
+
+The others:
 
 .. code-block:: text
 
