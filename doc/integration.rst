@@ -58,8 +58,9 @@ connects to them from M8. The block's share of the static drop is 3% of the
 supply at SS: 2.0% for the top's grid and 1.0% inside each slice. The
 slice meets its share (0.54% on VDD, 0.69% on VSS). The top does not: with
 each slice drawing the 140.4 mW of its own sign-off run, the sign-off
-command read 2.91% on VDD and 2.99% on VSS at ``u_slice2`` on B0's top
-(run eco-10), static with ideal supplies at the M7 pins. Earlier figures
+command read 2.91% on VDD and 2.99% on VSS at ``u_slice2`` on both
+revisions' tops (runs route-18 and eco-10), static with ideal supplies at
+the M7 pins. Earlier figures
 (3.51% in route-15, 1.54% in route-18) counted the slices at 0 W. The top's
 grid has an M5 strap pair just inside the core's east edge (x about
 669 um), beside the posting port cells, which hung on rail fed from one

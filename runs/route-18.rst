@@ -132,8 +132,20 @@ B0's top, after the slice's run stood in the folder, counted the slices and
 failed at 2.91% on VDD and 2.99% on VSS at ``u_slice2`` (below), so the top's
 grid misses its 2% share with the slices' current, and the strap fixed only
 the east edge's row. The IR rows were first taken out of
-``signoff/pending`` on this run's figures and are back in it with B0's; the
-check on route-18 with the slices counted was started at 22:00.
+``signoff/pending`` on this run's figures and are back in it. The check on
+route-18 with the slices counted was then run again: its first attempt
+ended in an error when the disk filled (the command's bench build for the
+activity failed to write; old build folders were deleted), and the second
+(``--only ir``, 2 jobs, 38 minutes) read the same figures as B0's:
+
+.. code-block:: text
+
+   OPEN  ir           0 of 2 items passed, 2307 s
+         fail drop/VDD: 2.91 % (at most 2), 18.3 mV at u_slice2 (465.33, 63.014)
+         fail drop/VSS: 2.9938 % (at most 2), 18.9 mV at u_slice2 (465.33, 62.63)
+
+(OPEN there because the run read the worktree's older ``signoff/pending``,
+which still held route-15's IR rows.)
 
 ``--only slack,electrical`` (4 jobs, 46 minutes):
 
