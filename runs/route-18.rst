@@ -395,7 +395,24 @@ The others:
      with the DRC and IR runs beside it) before power, grid, lvs, macros,
      parasitics, corners, routing and goals reported
 
-Those eight checks and the IR check were started again at 21:50 and had
-not reported when this record was written. The ``clocks`` check and the
-constraint audit have not run on B0's top, so B0's top is not signed
-off.
+Those eight checks were started again at 21:50 (``--only`` with them and
+the three not applicable, 4 jobs, 88 minutes):
+
+.. code-block:: text
+
+   PASS  parasitics   3 of 3 items passed, 3164 s
+   PASS  corners      11 of 11 items passed, 3165 s
+   PASS  grid         7 of 7 items passed, 3393 s
+   PASS  macros       7 of 7 items passed, 3630 s
+   PASS  lvs          7 of 7 items passed, 3755 s
+   PASS  power        4 of 4 items passed, 4097 s
+   PASS  routing      6 of 6 items passed, 4878 s
+   ERROR goals        0 of 3 items passed, 0 s
+         error bench_lane_rate_permille: this run measured no figure bench_lane_rate_permille; ...
+         error die_area_um2: this run measured no figure die_area_um2; ...
+
+``goals`` judges figures that the ``bench`` and ``size`` checks measure,
+which were in the ended run and not in this one, so it could not be judged
+here; it passed on A0's top (route-18) in a run with those checks. The
+``clocks`` check and the constraint audit have not run on B0's top, its IR
+drop fails, so B0's top is not signed off.
