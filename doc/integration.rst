@@ -45,7 +45,9 @@ block (flat timing at SS, on OpenROAD's extraction of both levels); run
 route-15, with the same tree cells and other wires, reached 645.8 ps. ``ring_clk`` (4 ns) is asynchronous to ``clk``.
 
 ``rst_n`` and ``ring_rst_n`` are asynchronous, active low, and synchronised
-inside the block. Each must stay low for at least 4 cycles of its clock. At
+inside the block. ``rst_n`` must stay low for at least 4 ``clk`` cycles and
+at least 3 ``ring_clk`` cycles (12 ns), ``ring_rst_n`` for at least 4
+``ring_clk`` cycles. At
 power-up both must be asserted together before either is released. The
 block's readies are low until the logic behind them is out of reset.
 

@@ -172,7 +172,8 @@ Placement record (``plcP_data``, 96 bits)
      - set with ``placed`` when this packet completed the message
    * - ``[37:4]``
      - address
-     - bits ``[40:7]`` of the byte address, ``base + index``; zero when dropped
+     - bits ``[40:7]`` of the byte address, ``(base + index)`` modulo 2^34; zero
+       when dropped
    * - ``[95:38]``
      - handle
      - the header's handle
@@ -353,6 +354,8 @@ from this rule, and the benches test each one.
    * - completions of different lanes
      - may leave ``cpl`` in any order; completions and rejects of one lane
        leave in operation order
+   * - a message's completion and its placement record with ``last``
+     - may leave in either order
 
 A message id may be posted again, with the same connection id, only after
 every copy of every packet of every earlier posting of it, accepted or
@@ -451,6 +454,9 @@ leaves at edge N can take a header at edge N + 2 at the earliest.
 
 ``post_ready`` is high when the posting input buffer has room and control
 register bit 1 is set. A posting waits in the buffer for a credit of its slice.
+A posting is in force for the headers that reach its slice after it. It can
+wait in the posting buffer behind postings for other slices, so a header taken
+later on ``hdrP`` can still miss.
 
 ``spray_req_ready`` is high when the grant queue has room, control register
 bit 2 is set and at least one weight is not zero. It follows the weights two
@@ -618,10 +624,16 @@ most 12 ``ring_clk`` cycles after the write's response leaves the node.
 
 While the ring side sees the core in reset (``rst_n`` low, synchronised to
 ``ring_clk``), every response carries ``core_reset`` and counter reads return
-the last snapshot taken before the reset. A snapshot that was in flight when
+the last snapshot taken before the reset. A response that leaves the node
+after ``rst_n`` has been low for 4 ``ring_clk`` cycles carries ``core_reset``,
+and one that leaves after ``rst_n`` has been high for 4 ``ring_clk`` cycles
+does not. A snapshot that was in flight when
 ``rst_n`` fell may arrive after ``core_reset`` is seen; counter reads are
 steady from 4 ``ring_clk`` cycles after ``core_reset`` is first seen. Once the
 reset ends, reads reach the cleared counters within 16 ``ring_clk`` cycles.
+If ``rst_n`` falls before the second handshake round after a ring reset has
+completed, reads during that core reset return zero or the last snapshot that
+the core took before ``rst_n`` fell, which can be older than the ring reset.
 
 After a ring reset, counter reads return zero until the second handshake
 round after the reset has completed, at most 8 ``ring_clk`` cycles after
@@ -645,11 +657,11 @@ own clock domain. All flip-flops reset synchronously.
      - minimum length
      - effect when asserted alone
    * - ``rst_n``
-     - 4 ``clk`` cycles
+     - 4 ``clk`` cycles and 3 ``ring_clk`` cycles (12 ns)
      - Clears all ``clk`` state: every slot free, every queue empty, credits
        at their initial values, counters zero, spray credits zero, the core's
        CTRL copy at its reset value until the handshake brings the ring's
-       value. Transfers inside the block are lost; a header inside gets no
+       value, within 12 ``ring_clk`` cycles after the reset ends. Transfers inside the block are lost; a header inside gets no
        record. Every ``clk`` ready is low and every ``clk`` valid output is
        low. The ring node keeps answering, as stated above.
    * - ``ring_rst_n``
