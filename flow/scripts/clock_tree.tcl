@@ -128,43 +128,107 @@ proc attach {buffer net} {
   }
 }
 
-# A lane's memories hang on a branch of their own, a buffer at their centre
+# The memories' centres, as {x y} of each entry's first clock pin
+proc memory_centre {memory} {
+  iterm_centre [lindex $memory 1 0]
+}
+
+# half-perimeter of a group of memories' centres
+proc memory_spread {memories} {
+  set xs [lmap memory $memories { lindex [memory_centre $memory] 0 }]
+  set ys [lmap memory $memories { lindex [memory_centre $memory] 1 }]
+  expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}
+}
+
+# Memories split in halves, along x or y, whichever leaves the two halves the
+# smaller spread, until each group has at most size memories.
+proc memory_groups {memories size} {
+  if {[llength $memories] <= $size} { return [list $memories] }
+  set half [expr {[llength $memories] / 2}]
+  set best {}
+  set best_spread inf
+  foreach axis {0 1} {
+    set sorted [lsort -command [list apply {{axis a b} {
+      expr {[lindex [memory_centre $a] $axis] - [lindex [memory_centre $b] $axis] < 0 ? -1 : 1}
+    }} $axis] $memories]
+    set low [lrange $sorted 0 [expr {$half - 1}]]
+    set high [lrange $sorted $half end]
+    set spread [expr {[memory_spread $low] + [memory_spread $high]}]
+    if {$spread < $best_spread} {
+      set best [list $low $high]
+      set best_spread $spread
+    }
+  }
+  concat [memory_groups [lindex $best 0] $size] [memory_groups [lindex $best 1] $size]
+}
+
+# worst estimated slew on the branch nets' loads
+proc branch_slew {branches} {
+  set worst 0.0
+  foreach branch $branches {
+    foreach iterm [[[$branch findITerm Y] getNet] getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set slew [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] slew_max]
+      if {$slew > $worst} { set worst $slew }
+    }
+  }
+  return $worst
+}
+
+# A lane's memories hang on branches of their own, a buffer at their centre
 # with a buffer at each memory below it, since a memory's clock pins load a
-# net as much as dozens of registers. Every memory input needs 50 ps of hold,
-# so the branch climbs the register tree from the leaf nearest to the
-# memories until they are clocked the lead's first figure ahead of the
-# registers' mean. Where that takes them past its second figure, which keeps
-# the skew within its limit, the branch buffer gets smaller, and failing that
-# the branch steps back once.
+# net as much as dozens of registers. A branch takes at most
+# memory_branch_size memories: one branch over a lane's eight memories ran
+# some 176 um of wire, and its loads read 86 ps of slew at SS on the routed
+# slice (route-18), against the 60 ps clock limit. The branches of a lane
+# hang side by side from one point of the register tree. Every memory input
+# needs 50 ps of hold, so that point climbs the register tree from the leaf
+# nearest to the memories until they are clocked the lead's first figure
+# ahead of the registers' mean. Where that takes them past its second figure,
+# which keeps the skew within its limit, the branch buffers get smaller while
+# their loads' estimated slew stays within memory_branch_slew, and failing
+# that the point steps back once.
 proc hang_memories {root_net memories name lead} {
   lassign $lead lead_least lead_most
   set mean [register_clock_mean]
+  set sinks {}
+  set branches {}
+  set index 0
+  set group_index 0
   set sum_x 0.0
   set sum_y 0.0
-  set sinks {}
-  set buffers {}
-  set index 0
-  foreach memory $memories {
-    set pins [lindex $memory 1]
-    lassign [iterm_centre [lindex $pins 0]] x y
-    set sum_x [expr {$sum_x + $x}]
-    set sum_y [expr {$sum_y + $y}]
-    set buffer [clock_buffer ${name}_$index $x $y]
-    lappend buffers $buffer
-    foreach iterm $pins {
-      $iterm connect [[$buffer findITerm Y] getNet]
-      lappend sinks [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+  foreach group [memory_groups $memories $::memory_branch_size] {
+    set group_x 0.0
+    set group_y 0.0
+    set buffers {}
+    foreach memory $group {
+      set pins [lindex $memory 1]
+      lassign [memory_centre $memory] x y
+      set group_x [expr {$group_x + $x}]
+      set group_y [expr {$group_y + $y}]
+      set buffer [clock_buffer ${name}_$index $x $y]
+      lappend buffers $buffer
+      foreach iterm $pins {
+        $iterm connect [[$buffer findITerm Y] getNet]
+        lappend sinks [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      }
+      incr index
     }
-    incr index
+    set group_x [expr {$group_x / [llength $group]}]
+    set group_y [expr {$group_y / [llength $group]}]
+    set sum_x [expr {$sum_x + $group_x}]
+    set sum_y [expr {$sum_y + $group_y}]
+    set branch [clock_buffer ${name}_b$group_index $group_x $group_y]
+    foreach buffer $buffers { attach $buffer [[$branch findITerm Y] getNet] }
+    lappend branches $branch
+    incr group_index
   }
-  set centre_x [expr {$sum_x / $index}]
-  set centre_y [expr {$sum_y / $index}]
-  set branch [clock_buffer $name $centre_x $centre_y]
-  foreach buffer $buffers { attach $buffer [[$branch findITerm Y] getNet] }
+  set centre_x [expr {$sum_x / $group_index}]
+  set centre_y [expr {$sum_y / $group_index}]
   set beside [[driver_of [nearest_leaf $root_net $centre_x $centre_y]] getInst]
   set tried {}
   while 1 {
-    attach $branch [input_net $beside]
+    foreach branch $branches { attach $branch [input_net $beside] }
     estimate_parasitics -placement
     lassign [arrival_span $sinks] earliest latest
     lappend tried [list $beside $earliest $latest]
@@ -174,19 +238,29 @@ proc hang_memories {root_net memories name lead} {
     if {[driver_of [input_net [$parent getInst]]] eq "NULL"} break
     set beside [$parent getInst]
   }
-  foreach master $::memory_branch_slower {
+  set master $::memory_clock_buffer
+  foreach slower $::memory_branch_slower {
     if {$earliest >= $mean - $lead_most} break
-    $branch swapMaster [[ord::get_db] findMaster $master]
+    foreach branch $branches { $branch swapMaster [[ord::get_db] findMaster $slower] }
     estimate_parasitics -placement
+    if {[branch_slew $branches] > $::memory_branch_slew} {
+      foreach branch $branches { $branch swapMaster [[ord::get_db] findMaster $master] }
+      estimate_parasitics -placement
+      break
+    }
+    set master $slower
     lassign [arrival_span $sinks] earliest latest
   }
   if {$earliest < $mean - $lead_most && [llength $tried] > 1} {
-    $branch swapMaster [[ord::get_db] findMaster $::memory_clock_buffer]
     lassign [lindex $tried end-1] beside earliest latest
-    attach $branch [input_net $beside]
+    foreach branch $branches {
+      $branch swapMaster [[ord::get_db] findMaster $::memory_clock_buffer]
+      attach $branch [input_net $beside]
+    }
     estimate_parasitics -placement
+    set master $::memory_clock_buffer
   }
-  list $earliest $latest $mean
+  list $earliest $latest $mean [llength $branches] $master [format %.1f [branch_slew $branches]]
 }
 
 # A level's clock gates to one flavour of threshold voltage. RVT gates slow
@@ -205,4 +279,19 @@ proc clock_gates_to {flavour} {
     incr swapped
   }
   puts "$swapped clock gates to $flavour"
+}
+
+# A level's clock gates to a stronger drive, flavour kept: from the smallest
+# size to the given one.
+proc clock_gates_drive {size} {
+  set swapped 0
+  foreach inst [[block] getInsts] {
+    set name [[$inst getMaster] getName]
+    if {![regsub {^ICGx1_} $name ${size}_ twin]} continue
+    set master [[ord::get_db] findMaster $twin]
+    if {$master eq "NULL"} { error "no clock gate $twin" }
+    $inst swapMaster $master
+    incr swapped
+  }
+  puts "$swapped clock gates to $size"
 }

@@ -18,6 +18,9 @@ if {[info exists port_logic_flavour]} {
 if {[info exists clock_gate_flavour]} {
   clock_gates_to $clock_gate_flavour
 }
+if {[info exists clock_gate_drive]} {
+  clock_gates_drive $clock_gate_drive
+}
 
 # scan enable must already have its buffer tree from placement
 set scan_enable_loads [llength [[[[block] findBTerm $scan_enable_port] getNet] getITerms]]
@@ -61,8 +64,9 @@ foreach entry $memory_clocks {
   dict lappend lanes [lane_of [[lindex $entry 1 0] getInst]] $entry
 }
 dict for {lane entries} $lanes {
-  lassign [hang_memories [lindex $entries 0 0] $entries clkmem_$lane $memory_clock_lead] earliest latest mean
-  puts [format "lane %d memories clocked at %.1f to %.1f ps, registers %.1f ps on average" $lane $earliest $latest $mean]
+  lassign [hang_memories [lindex $entries 0 0] $entries clkmem_$lane $memory_clock_lead] earliest latest mean branches master slew
+  puts [format "lane %d memories clocked at %.1f to %.1f ps, registers %.1f ps on average, %d branches of %s, their loads' slew %s ps" \
+    $lane $earliest $latest $mean $branches $master $slew]
 }
 stage_summary tree
 

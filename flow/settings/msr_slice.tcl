@@ -58,6 +58,12 @@ set memory_clock_buffer BUFx16f_ASAP7_75t_SL
 # skew with the latest register
 set memory_clock_lead {10 35}
 set memory_branch_slower {BUFx12f_ASAP7_75t_SL BUFx10_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx5_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL}
+# A branch buffer drives at most four memories' buffers, and is made smaller
+# for the lead only while its loads' slew, estimated at placement, stays
+# within 45 ps: the routed wires read up to 1.4 times more in the flow's
+# timing, against the 60 ps clock limit.
+set memory_branch_size 4
+set memory_branch_slew 45
 
 # Hold margin: the 5 ps that B0 adds, and 5 ps for the flow's hold slack over
 # sign-off's at any endpoint (4.8 ps at most in route-2).

@@ -112,6 +112,11 @@ set trunk_buffer BUFx16f_ASAP7_75t_SL
 set trunk_step 100.0
 set trunk_layers M6-M7
 set clock_tree_options {}
+# The tree builder's slew limit. At the common 50 ps, route-18's tree had a
+# net of bay 3's head gate (108 um, eight buffers) at 64.8 ps on the routed
+# wires in the flow's timing at SS, 1.3 times the builder's limit; the top's
+# long tree nets are built to 42 ps, which is under 60 ps at that ratio.
+set clock_slew 42
 
 # data nets repaired to 110 ps of the 140 ps limit, as in the slice
 set slew_margin 21
@@ -155,6 +160,11 @@ set late_buffer_removal 1
 # - the clock gates are SLVT, so that gated and free branches keep their
 #   balance from SS to FF (hold cells 6.4% against 7.2% of cell area);
 set clock_gate_flavour SL
+# - and of size x2: route-18's ICGx1 gates drove some 25 um of wire to the
+#   first buffer of their branch, which read up to 68.0 ps of slew at SS on
+#   the routed wires, against the 60 ps clock limit; ICGx2 read 37.0 ps on
+#   the same wires;
+set clock_gate_drive ICGx2
 # - the logic between input ports and their registers is SLVT.
 set port_logic_flavour SL
 
