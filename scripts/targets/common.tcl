@@ -71,21 +71,25 @@ proc tree_built {} {
 }
 set clock_port_name clk
 
-# Parasitics: extracted with the kit's rules on a routed database, estimated
-# from the placement before routing, and kept as SPEF for flat timing. A SPEF
-# newer than the database is read again rather than extracted anew.
+# Parasitics: on a routed database, the flow's extraction by OpenROAD
+# (extract_wires in flow/scripts/parasitics.tcl), which the flow's repairs,
+# the slice's views, the ECO and flat timing read; estimated from the
+# placement before routing. The layout tool's own extractor, which these
+# scripts took before, gives the same wires other parasitics (see
+# flow/scripts/parasitics.tcl). The SPEF is kept under the database's content
+# checksum, and read again for the same content.
+source flow/scripts/parasitics.tcl
 proc load_parasitics {} {
   set source [string map {/ _ . _} [file rootname $::target_db]]
-  set spef $::target_out/spef/${source}_$::corner.spef
+  set sum [string range [lindex [exec sha256sum $::target_db] 0] 0 11]
+  set spef $::target_out/spef/${source}_$sum.spef
   file mkdir [file dirname $spef]
-  if {[file exists $spef] && [file mtime $spef] > [file mtime $::target_db]} {
+  if {[file exists $spef]} {
     read_spef $spef
     figure parasitics [expr {[routed] ? "extracted" : "estimated"}]
   } elseif {[routed]} {
-    set rules $::platform/rcx_patterns.rules
-    need $rules
-    extract_parasitics -ext_model_file $rules
-    write_spef $spef
+    need $::extraction_rules
+    extract_wires $spef
     read_spef $spef
     figure parasitics extracted
   } else {
@@ -94,6 +98,40 @@ proc load_parasitics {} {
     figure parasitics estimated
   }
   return $spef
+}
+
+# Pins of the clock network, traced in the netlist from the clock ports
+# through buffers, inverters and clock gates (in at CLK) to the registers,
+# memories and blocks that they clock. The timer's is_clock property is not
+# used: in the layout tool it is false on the pins behind clock gates and on
+# the memories' own branches (route-18).
+proc clock_network_pins {} {
+  set pins [dict create]
+  set front {}
+  foreach port {clk ring_clk} {
+    set bterm [[block] findBTerm $port]
+    if {$bterm ne "NULL" && [$bterm getNet] ne "NULL"} { lappend front [$bterm getNet] }
+  }
+  set seen [dict create]
+  while {[llength $front]} {
+    set net [lindex $front 0]
+    set front [lrange $front 1 end]
+    if {[dict exists $seen [$net getName]]} continue
+    dict set seen [$net getName] 1
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      dict set pins "[$inst getName]/[[$iterm getMTerm] getName]" 1
+      if {[$iterm isOutputSignal]} continue
+      set master [[$inst getMaster] getName]
+      set through [expr {[regexp {^(BUF|INV|CKINV)} $master]
+                         || ([string match ICG* $master] && [[$iterm getMTerm] getName] eq "CLK")}]
+      if {!$through} continue
+      foreach pin [$inst getITerms] {
+        if {[$pin isOutputSignal] && [$pin getNet] ne "NULL"} { lappend front [$pin getNet] }
+      }
+    }
+  }
+  dict keys $pins
 }
 
 proc open_timing {mode} {

@@ -126,23 +126,31 @@ figure channel_max_um [format %.2f $widest_channel]
 figure open_gap_max_um [format %.2f $widest_other]
 if {!$channels} { miss "no channel between macros found" }
 
-# Clock-net transition at SS: the worst slew on any pin of the clock network.
-# Before the tree is built the clocks are ideal and there is nothing to judge.
+# Clock-net transition at SS: the worst slew on any pin of the clock network,
+# behind clock gates and on the memories' branches too, and the pins over
+# the limit. Before the tree is built the clocks are ideal and there is
+# nothing to judge.
 if {$clock_tree_built} {
-  set worst 0.0
-  set worst_pin ""
-  foreach pin [get_pins -hierarchical *] {
-    if {![get_property $pin is_clock]} continue
-    set slew [get_property $pin slew_max]
-    if {$slew > $worst} {
-      set worst $slew
-      set worst_pin [get_full_name $pin]
+  set slews {}
+  foreach name [clock_network_pins] {
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+      miss "clock pin $name is not in the timing graph"
+      continue
     }
+    lappend slews [list $name [get_property $pin slew_max]]
   }
+  set slews [lsort -real -decreasing -index 1 $slews]
+  lassign [lindex $slews 0] worst_pin worst
+  figure clock_pins [llength $slews]
   figure clock_slew_ps [format %.1f $worst]
-  if {$worst > $clock_slew_max} {
-    miss [format "clock slew %.1f ps at %s, the limit %.0f ps" $worst $worst_pin $clock_slew_max]
+  figure clock_slew_pin $worst_pin
+  set over [lmap entry $slews { expr {[lindex $entry 1] > $clock_slew_max ? $entry : [continue]} }]
+  figure clock_pins_over_limit [llength $over]
+  foreach entry [lrange $over 0 9] {
+    miss [format "clock slew %.1f ps at %s, the limit %.0f ps" [lindex $entry 1] [lindex $entry 0] $clock_slew_max]
   }
+  if {[llength $over] > 10} { miss "[expr {[llength $over] - 10}] more clock pins over $clock_slew_max ps" }
 } else {
   miss "no clock tree in $target_db, so no clock slew"
 }

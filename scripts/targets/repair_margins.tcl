@@ -13,10 +13,12 @@ open_timing $mode
 figure corner $corner
 figure mode $mode
 
-# worst slew of each signal net over its pins
+# worst slew of each signal net over its pins, the clock network's left out
+set clock_pins [dict create]
+foreach name [clock_network_pins] { dict set clock_pins $name 1 }
 set worst [dict create]
 foreach pin [get_pins -hierarchical *] {
-  if {[get_property $pin is_clock]} continue
+  if {[dict exists $clock_pins [get_full_name $pin]]} continue
   set net [get_nets -of_objects $pin]
   if {$net eq "" || $net eq "NULL"} continue
   set name [get_full_name $net]
