@@ -295,3 +295,123 @@ proc clock_gates_drive {size} {
   }
   puts "$swapped clock gates to $size"
 }
+
+# centre of an instance
+proc inst_centre {inst} {
+  set box [$inst getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# half-perimeter of a list of points
+proc points_spread {points} {
+  set xs [lmap point $points { lindex $point 0 }]
+  set ys [lmap point $points { lindex $point 1 }]
+  expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}
+}
+
+# The loads of a net in two halves, along x or y, whichever leaves the
+# smaller spread; each entry {iterm x y}
+proc split_loads {loads} {
+  set half [expr {[llength $loads] / 2}]
+  set best {}
+  set best_spread inf
+  foreach index {1 2} {
+    set sorted [lsort -real -index $index $loads]
+    set low [lrange $sorted 0 [expr {$half - 1}]]
+    set high [lrange $sorted $half end]
+    set spread [expr {[points_spread [lmap load $low { lrange $load 1 2 }]] + [points_spread [lmap load $high { lrange $load 1 2 }]]}]
+    if {$spread < $best_spread} {
+      set best [list $low $high]
+      set best_spread $spread
+    }
+  }
+  return $best
+}
+
+# worst estimated slew over a net's loads
+proc loads_slew {net} {
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set slew [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] slew_max]
+    if {$slew > $worst} { set worst $slew }
+  }
+  return $worst
+}
+
+# A net of the tree whose buffer drives clusters of loads far apart reads
+# more slew at its far loads than the tree builder allowed for (the bays'
+# gated branches, with the gates at x2: one buffer over nine leaf buffers in
+# two columns 42 um apart read 75 ps with the wires estimated). Such a net's
+# loads are split in two halves, and a copy of its buffer beside it drives
+# the half farther from it, from the same input: each half keeps its number
+# of stages, and the input net gains only the copy's pin. Each round
+# estimates the wires again and splits every tree net whose loads read over
+# the bound, and puts a clock gate whose net reads over it one size up.
+proc split_clock_nets {bound rounds} {
+  set count 0
+  for {set round 1} {$round <= $rounds} {incr round} {
+    estimate_wires -placement
+    set split {}
+    set gates {}
+    foreach net [[block] getNets] {
+      if {[$net getSigType] ne "CLOCK"} continue
+      set driver [driver_of $net]
+      if {$driver eq "NULL"} continue
+      set master [[[$driver getInst] getMaster] getName]
+      if {[regexp {^ICGx(\d+)_(.*)$} $master -> size flavour] && [loads_slew $net] > $bound} {
+        set stronger [[ord::get_db] findMaster ICGx[expr {$size + 1}]_$flavour]
+        if {$stronger ne "NULL"} {
+          [$driver getInst] swapMaster $stronger
+          lappend gates [$driver getInst]
+        }
+        continue
+      }
+      if {![regexp {^BUF} $master] || [llength [$net getITerms]] < 3} continue
+      if {[loads_slew $net] > $bound} { lappend split $net }
+    }
+    if {![llength $split] && ![llength $gates]} break
+    foreach net $split {
+      set buffer [[driver_of $net] getInst]
+      set input [input_net $buffer]
+      lassign [inst_centre $buffer] buffer_x buffer_y
+      set loads {}
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        lassign [iterm_centre $iterm] x y
+        lappend loads [list $iterm $x $y]
+      }
+      set far {}
+      set far_distance -1
+      foreach half [split_loads $loads] {
+        set x [expr {round(double([::tcl::mathop::+ {*}[lmap load $half { lindex $load 1 }]]) / [llength $half])}]
+        set y [expr {round(double([::tcl::mathop::+ {*}[lmap load $half { lindex $load 2 }]]) / [llength $half])}]
+        set distance [expr {abs($x - $buffer_x) + abs($y - $buffer_y)}]
+        if {$distance > $far_distance} {
+          set far [list $half $x $y]
+          set far_distance $distance
+        }
+      }
+      set half [lindex $far 0]
+      set name clksplit_$count
+      set copy [odb::dbInst_create [block] [$buffer getMaster] $name]
+      $copy setLocation {*}[$buffer getLocation]
+      $copy setPlacementStatus PLACED
+      set copy_net [odb::dbNet_create [block] ${name}_net]
+      $copy_net setSigType CLOCK
+      foreach pin [$copy getITerms] {
+        if {[$pin isOutputSignal]} { $pin connect $copy_net }
+        if {[$pin isInputSignal]} { $pin connect $input }
+      }
+      foreach load $half {
+        set iterm [lindex $load 0]
+        $iterm disconnect
+        $iterm connect $copy_net
+      }
+      incr count
+    }
+    puts "clock net split round $round: [llength $split] nets over $bound ps split, [llength $gates] clock gates one size up"
+  }
+  estimate_wires -placement
+  puts "$count tree buffers copied to split their nets"
+}

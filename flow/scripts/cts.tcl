@@ -57,6 +57,9 @@ set ::clock_tree_built 1
 read_sdc $flow_sdc
 load_wire_values
 estimate_wires -placement
+if {[info exists clock_split_slew]} {
+  split_clock_nets $clock_split_slew 3
+}
 
 # memories onto the register tree, ahead of its registers
 set lanes [dict create]

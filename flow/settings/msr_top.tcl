@@ -112,11 +112,6 @@ set trunk_buffer BUFx16f_ASAP7_75t_SL
 set trunk_step 100.0
 set trunk_layers M6-M7
 set clock_tree_options {}
-# The tree builder's slew limit. At the common 50 ps, route-18's tree had a
-# net of bay 3's head gate (108 um, eight buffers) at 64.8 ps on the routed
-# wires in the flow's timing at SS, 1.3 times the builder's limit; the top's
-# long tree nets are built to 42 ps, which is under 60 ps at that ratio.
-set clock_slew 42
 
 # data nets repaired to 110 ps of the 140 ps limit, as in the slice
 set slew_margin 21
@@ -165,6 +160,11 @@ set clock_gate_flavour SL
 #   the routed wires, against the 60 ps clock limit; ICGx2 read 37.0 ps on
 #   the same wires;
 set clock_gate_drive ICGx2
+# - and a tree net whose loads read over 50 ps with the wires estimated after
+#   the tree is split in two, a copy of its buffer driving the far half:
+#   with the gates at x2, bays' gated branches read up to 75 ps so, one
+#   buffer driving leaf buffers in two columns 42 um apart;
+set clock_split_slew 50
 # - the logic between input ports and their registers is SLVT.
 set port_logic_flavour SL
 
