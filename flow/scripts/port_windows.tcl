@@ -9,12 +9,43 @@
 # delay cells, smallest first
 proc port_delay_ladder {} { return $::input_hold_cells }
 
+# The ladders that a port path's delay cell may step down: the input paths'
+# own cells, and where the level's settings take output paths in too, the
+# delay cells that the main hold repair gave them.
+proc port_delay_ladders {} {
+  set ladders [list $::input_hold_cells]
+  if {[info exists ::port_window_outputs] && $::port_window_outputs} {
+    lappend ladders $::port_window_output_cells
+  }
+  return $ladders
+}
+proc ladder_of {master} {
+  foreach ladder [port_delay_ladders] {
+    if {$master in $ladder} { return $ladder }
+  }
+  return {}
+}
+
+# an end by its name: a register pin, or an output port
+proc end_object {name} {
+  set pin [get_pins -quiet $name]
+  if {$pin ne ""} { return $pin }
+  get_ports $name
+}
+# an end's worst slack over the corners, on the max or the min side
+proc end_slack {end side} {
+  if {[get_ports -quiet [get_full_name $end]] eq ""} { return [get_property $end slack_$side] }
+  set path_end [lindex [find_timing_paths -to $end -path_delay $side] 0]
+  if {$path_end eq ""} { return 1e30 }
+  get_property $path_end slack
+}
+
 proc port_cell_master {name} {
   get_name [get_property [get_cells $name] liberty_cell]
 }
 
 # delay cells on the worst path, largest delay first
-proc path_delay_cells {path_end ladder} {
+proc path_delay_cells {path_end} {
   set cells {}
   set previous ""
   foreach point [get_property $path_end points] {
@@ -22,7 +53,7 @@ proc path_delay_cells {path_end ladder} {
     set arrival [get_property $point arrival]
     if {[$pin is_driver] && ![$pin is_top_level_port]} {
       set name [get_full_name [$pin instance]]
-      if {[port_cell_master $name] in $ladder && $previous ne ""} {
+      if {[llength [ladder_of [port_cell_master $name]]] && $previous ne ""} {
         lappend cells [list $name [expr {$arrival - $previous}]]
       }
     }
@@ -33,6 +64,12 @@ proc path_delay_cells {path_end ladder} {
 
 proc input_path_end {path_end} {
   [get_property $path_end startpoint] is_top_level_port
+}
+# a path that the windows take: from an input, or to an output where the
+# level's settings take output paths in
+proc window_path_end {path_end} {
+  expr {[input_path_end $path_end] || ([info exists ::port_window_outputs] && $::port_window_outputs
+         && [[get_property $path_end endpoint] is_top_level_port])}
 }
 
 # delay at FF on the earliest path through a cell
@@ -56,7 +93,7 @@ proc failing_input_ends {target} {
   set names {}
   foreach path_end [find_timing_paths -path_delay max -corner slow -slack_max $target \
       -group_path_count 100000 -endpoint_path_count 1] {
-    if {[input_path_end $path_end]} { lappend names [get_full_name [get_property $path_end endpoint]] }
+    if {[window_path_end $path_end]} { lappend names [get_full_name [get_property $path_end endpoint]] }
   }
   return $names
 }
@@ -69,7 +106,6 @@ proc failing_input_ends {target} {
 # plc6_ready 23.5 ps short of setup into its bay's output stage, whose own
 # hold was 25.9 ps.
 proc trim_port_delays {target margin {reach 0.0}} {
-  set ladder [port_delay_ladder]
   set stepped 0
   set removed 0
   set taken_back 0
@@ -77,12 +113,13 @@ proc trim_port_delays {target margin {reach 0.0}} {
     set ends [failing_input_ends $target]
     set before [expr {$stepped + $removed}]
     foreach end_name $ends {
-      set end_pin [get_pins $end_name]
-      if {[get_property $end_pin slack_max] >= $target} continue
+      set end_pin [end_object $end_name]
+      if {[end_slack $end_pin max] >= $target} continue
       set path_end [lindex [find_timing_paths -to $end_pin -path_delay max -corner slow] 0]
-      foreach name [path_delay_cells $path_end $ladder] {
+      foreach name [path_delay_cells $path_end] {
+        set ladder [ladder_of [port_cell_master $name]]
         set out [lindex [get_pins -of_objects [get_cells $name] -filter "direction == output"] 0]
-        while {[get_property $end_pin slack_max] < $target} {
+        while {[end_slack $end_pin max] < $target} {
           set master [port_cell_master $name]
           set step [lsearch -exact $ladder $master]
           if {$step < 0} break
@@ -90,7 +127,7 @@ proc trim_port_delays {target margin {reach 0.0}} {
             # a port buffer that hold repair made a delay cell goes back to
             # the port buffers' own cell
             replace_cell $name $::port_buffer_cell
-            if {[get_property $end_pin slack_min] < $margin || [get_property $out slack_min] < $margin - $reach} {
+            if {[end_slack $end_pin min] < $margin || [get_property $out slack_min] < $margin - $reach} {
               replace_cell $name $master
               incr taken_back
             } else {
@@ -98,11 +135,24 @@ proc trim_port_delays {target margin {reach 0.0}} {
             }
             break
           }
+          if {$step == 0 && [info exists ::port_window_fast_buffer]
+              && [port_cell_master $name] ne $::port_window_fast_buffer} {
+            # the smallest becomes a plain buffer, which takes about half
+            # its delay, where the margin survives that
+            replace_cell $name $::port_window_fast_buffer
+            if {[end_slack $end_pin min] < $margin || [get_property $out slack_min] < $margin - $reach} {
+              replace_cell $name $master
+              incr taken_back
+            } else {
+              incr stepped
+              break
+            }
+          }
           if {$step == 0} {
             # the smallest goes if the margin survives its delay, with 1 ps
             # for the wire that joins its two nets
             set delay [fast_cell_delay $name $out]
-            if {$delay ne "" && [get_property $end_pin slack_min] - $delay - 1.0 >= $margin
+            if {$delay ne "" && [end_slack $end_pin min] - $delay - 1.0 >= $margin
                 && [get_property $out slack_min] - $delay - 1.0 >= $margin - $reach} {
               remove_buffers $name
               incr removed
@@ -110,18 +160,18 @@ proc trim_port_delays {target margin {reach 0.0}} {
             break
           }
           replace_cell $name [lindex $ladder [expr {$step - 1}]]
-          if {[get_property $end_pin slack_min] < $margin || [get_property $out slack_min] < $margin - $reach} {
+          if {[end_slack $end_pin min] < $margin || [get_property $out slack_min] < $margin - $reach} {
             replace_cell $name $master
             incr taken_back
             break
           }
           incr stepped
         }
-        if {[get_property $end_pin slack_max] >= $target} break
+        if {[end_slack $end_pin max] >= $target} break
       }
     }
     set changed [expr {$stepped + $removed - $before}]
-    puts "port windows, round $round: [llength $ends] input-path ends under $target ps at SS, $changed delay cells changed"
+    puts "port windows, round $round: [llength $ends] port-path ends under $target ps at SS, $changed delay cells changed"
     if {$changed == 0} break
   }
   puts "port windows: $stepped delay cells stepped down, $removed taken out, $taken_back steps taken back"

@@ -179,6 +179,16 @@ set port_logic_flavour SL
 set port_window_rounds 2
 set port_window_setup_target 3.0
 set port_window_hold_margin 6.0
+# The rounds take output paths too, whose delay cells come from the main hold
+# repair: route-21's tree left the completion and placement outputs from
+# their read_slot registers up to 2.5 ps short at SS behind HB3xp67 cells
+# (83 ps each at SS) that their hold at FF had been given.
+set port_window_outputs 1
+set port_window_output_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+# Below the smallest delay cell a path may take a plain buffer: route-21's
+# plc6_ready path into its bay's output stage stayed 2.2 ps short at SS
+# behind three HB1xp67 cells, with 15.3 ps of hold, too little to lose one.
+set port_window_fast_buffer BUFx2_ASAP7_75t_SL
 # A delay cell that a failing input path shares with other ends may be
 # stepped down while those ends stay within 20 ps under the hold margin,
 # which the pads before their registers then restore: route-14's ready
