@@ -685,6 +685,51 @@ this table.
      - 0
      - 0
      - not read
+   * - route-19
+     - msr_slice
+     - GDS, memories on branches of four
+     - +27.0
+     - 0
+     - +8.9
+     - 0
+     - 0
+     - not read
+   * - route-19
+     - msr_top
+     - GDS, clock gates x2, tree built to 42 ps
+     - +3.0
+     - 0
+     - +3.3
+     - 0
+     - 0
+     - not read
+   * - route-20
+     - msr_top
+     - GDS, clock gates x2, tree at 50 ps
+     - -23.0
+     - -681.5
+     - +5.3
+     - 0
+     - 0
+     - not read
+   * - route-21
+     - msr_top
+     - GDS, as route-20 with tree nets split
+     - -2.5
+     - -6.3
+     - +6.0
+     - 0
+     - 0
+     - not read
+   * - route-22
+     - msr_top
+     - GDS, as route-21 with output port windows
+     - +3.1
+     - 0
+     - +5.1
+     - 0
+     - 0
+     - not read
 
 At placement, hold is shown before any hold repair. The trials ran the
 top's tree and global-route stages from route-10's placement at six to eight

@@ -60,8 +60,10 @@ set memory_clock_lead {10 35}
 set memory_branch_slower {BUFx12f_ASAP7_75t_SL BUFx10_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx5_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL}
 # A branch buffer drives at most four memories' buffers, and is made smaller
 # for the lead only while its loads' slew, estimated at placement, stays
-# within 45 ps: the routed wires read up to 1.4 times more in the flow's
-# timing, against the 60 ps clock limit.
+# within 45 ps, against the 60 ps clock limit. One branch over a lane's eight
+# memories, made smaller for the lead, read up to 86.2 ps on the routed
+# slice (route-18); two branches of four read 37.5 and 38.7 ps estimated and
+# at most 36.5 ps routed (route-19).
 set memory_branch_size 4
 set memory_branch_slew 45
 
