@@ -121,10 +121,11 @@ requirements and the changed specification, and gave T1 to T3.
        spine centre.
      - ``make flat-timing``: insertion 663 to 671 ps in run route-1,
        650.5 to 674.1 ps in route-2, 637.5 to 660.9 ps in route-13 and
-       627.4 to 645.8 ps in route-15 and 631.4 to 651.7 ps in route-18
-       against 650 ps (met in route-15, missed by 1.7 ps in route-18),
-       skew 61.4 ps overall in route-2, 72.6 ps in route-13, 67.4 ps in
-       route-15 and 69.4 ps in route-18
+       627.4 to 645.8 ps in route-15, 631.4 to 651.7 ps in route-18 and
+       634.1 to 648.8 ps in route-22 against 650 ps (missed by 1.7 ps in
+       route-18, met in route-15 and route-22), skew 61.4 ps overall in
+       route-2, 72.6 ps in route-13, 67.4 ps in route-15, 69.4 ps in
+       route-18 and 55.5 ps in route-22
    * - R13
      - Slice M5 straps only over the macros leave most M1 and M2 rails
        without vias, so the grid, IR drop and LVS fail.

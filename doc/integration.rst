@@ -38,11 +38,12 @@ Clocks and resets
 
 ``clk`` (640 ps) enters at the south-west corner. The MAC cluster's tree
 expects every register to be reached within 650 ps of the pin at SS with the
-5% late derate, with at most 120 ps of skew. In run route-18 the slices'
-registers and memories are reached at 631.4 to 638.7 ps and the top's own
-registers at up to 651.7 ps, 1.7 ps over, with 69.4 ps of skew over the
-block (flat timing at SS, on OpenROAD's extraction of both levels); run
-route-15, with the same tree cells and other wires, reached 645.8 ps. ``ring_clk`` (4 ns) is asynchronous to ``clk``.
+5% late derate, with at most 120 ps of skew. In run route-22 the slices'
+registers and memories are reached at 634.1 to 641.7 ps and the top's own
+registers at up to 648.8 ps, with 55.5 ps of skew over the block (flat
+timing at SS, on OpenROAD's extraction of both levels). The worst clock-net
+transition at SS is 54.7 ps at the top and 56.6 ps in the slice, against
+60 ps. ``ring_clk`` (4 ns) is asynchronous to ``clk``.
 
 ``rst_n`` and ``ring_rst_n`` are asynchronous, active low, and synchronised
 inside the block. ``rst_n`` must stay low for at least 4 ``clk`` cycles and
