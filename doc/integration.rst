@@ -147,21 +147,24 @@ Revision B0
 B0 is the same block, closed again by ECO for the revised aging guidance: a
 hold uncertainty of 10 ps at SS and FF and a data-net transition of at most
 110 ps. Outline, pins, macros, clock tree, power and port budgets are those
-of A0. In run eco-2 the slice's B0 was made and signed off, and its netlist
-was proved equal to the RTL and to A0's; eco-8 and eco-10 made it again
-with the same layout. In run eco-10 the top's B0 was made on route-18's
-top, with 0 router markers, and its netlist was proved equal to the RTL and
-to A0's (``make eco-count``):
+of A0. In run eco-11 both levels' B0 were made on route-22 (its slice is
+route-19's); the slice's B0 is signed off, and both netlists are proved
+equal to the RTL and to A0's (``make eco-count``):
 
 =========  ========  =====  =======  =====  =======  ===============
 level      A0 cells  added  resized  moved  removed  added and moved
 =========  ========  =====  =======  =====  =======  ===============
-msr_slice    27,980      4        0      0        0            0.01%
-msr_top     128,758    219      177     58        0            0.22%
+msr_slice    28,041      6        0      0        0            0.02%
+msr_top     126,876    292      199     42        0            0.26%
 =========  ========  =====  =======  =====  =======  ===============
 
+The top's B0 misses the 60 ps clock-net transition on 7 pins of the clock
+trunk (74.1 ps at worst): the ECO routed every signal net again, and the
+trunk's nets gained capacitance from the wires laid beside them. A0 meets
+it (54.7 ps).
+
 ``make views`` builds the hand-off views of both revisions at both levels;
-on route-18 and eco-10 it wrote all four sets (GDS, abstract, Liberty at
+on route-22 and eco-11 it wrote all four sets (GDS, abstract, Liberty at
 SS, TT and FF, netlist, SPEF for each corner and the SDC of each mode).
 
 The top's ECO had failed to close its route until eco-10. The corner where
@@ -172,6 +175,6 @@ detailed route kept 7 to 24 markers on route-12's to route-15's (eco-5 to
 eco-8). The ECO now routes again, in turn, the nets that the markers name
 and then every signal net, keeping the clock nets' wires, and sets the input
 paths' delay cells again on its own extracted wires; on route-18's top its
-second detailed-route call closed the route without either fallback. The
-allowance is 3% of each level's A0 cells (839 at the slice, 3,862 at
-route-18's top).
+second detailed-route call closed the route without either fallback, and on
+route-22's it needed both in its first round (eco-11). The allowance is 3%
+of each level's A0 cells (841 at the slice, 3,806 at route-22's top).

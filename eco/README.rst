@@ -71,15 +71,19 @@ RVT BUFx2 cells (eco-7). Extraction is OpenROAD's, as in the flow
        a new incremental global route, up to ``marker_clearings`` times;
        markers still left after that have every signal net routed again
        from a new global route, the clock nets keeping their wires, where
-       the level's setting ``reroute_all`` asks for it (the top)
+       the level's setting ``reroute_all`` asks for it (the top). The
+       signal wires then laid beside the clock trunk add to its
+       capacitance: on route-22's top (eco-11) the trunk's nets gained 30 to
+       50%, and 7 clock pins went over the 60 ps limit
    * - 5a
      - where the level's ECO settings ask for a further round, extraction
        of the round's wires and steps 3 to 5 again on them
    * - 5b
      - where the level's flow settings name input-path rounds (the top),
        the rounds of A0's route stage (``flow/scripts/port_windows.tcl``)
-       on the ECO's own extracted wires: delay cells on the input paths
-       stepped down or added so that each end meets the 3 ps setup target
+       on the ECO's own extracted wires: delay cells on the input paths,
+       and at the top on the output paths, stepped down or added so that
+       each end meets the 3 ps setup target
        and the hold margin, then steps 4 and 5 without ``reroute_all``
    * - 6
      - fillers, supply connections, ``final.odb``, ``final.def`` and

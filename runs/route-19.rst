@@ -192,3 +192,44 @@ views and counts from the top's own registers (``g_bay[2]``'s
 ``g_entry[7].entry_q[30]``), where those paths meet. The miss stands in
 ``signoff/pending`` as ``flat_setup_ps``. The insertion target, missed by
 route-18, is met, and its row is out of ``signoff/pending``.
+
+B0 on route-22 (eco-11)
+-----------------------
+
+``make eco FLOW_THREADS=4`` on route-22 (commit 51e1e81). The slice's B0,
+on route-19's slice: 6 hold cells added (0.02% of 28,041), setup +27.0 ps
+at SS and hold +5.2 ps at FF with the 10 ps uncertainty, 0 markers. The
+top's:
+
+.. code-block:: text
+
+   round 1: 424 nets changed, 79 wires destroyed
+   round 1, clearing 1: 1 markers, 1 nets routed again
+   round 1, clearing 2: 7 markers, 9 nets routed again
+   round 1: 11 markers left, 127386 signal nets routed again
+   round 2: 425 nets changed, 223 wires destroyed
+   round 2, clearing 1: 17 markers, 28 nets routed again
+   port round 1: 173 nets routed again
+   port round 2: 16 nets routed again
+
+   stage eco: setup +1.6 ps at SS, hold +2.9 ps at FF (10 ps uncertainty), 0 router markers,
+              worst data slew 104.1 ps, 292 cells added, 199 resized, 42 moved (0.26% of 126,876)
+
+``make msr_top-b0-equivalence``: B0's netlist is proved equal to the RTL
+and to A0's (eqcheck, exit 0 both). Hold cells are 5.66% of the top's
+cell area (``make layout-targets-one`` on B0's database).
+
+The clock-net transition is missed in B0: 7 clock pins over 60 ps at SS,
+the worst ``clktrunk_3/A`` at 74.1 ps, then
+``clkbuf_5_0_0_clktrunk_5_net/A`` 65.8 ps, ``clktrunk_4/A`` 62.1 ps,
+``clktrunk_2/A`` 60.8 ps, ``clktap_1/A`` 60.3 ps,
+``clkbuf_5_1__f_ring_clk/A`` 60.2 ps and ``clktap_0/A`` 60.1 ps (the same
+7 in the ECO's own slew report). The clock wires were kept, but the first
+round's clearings did not close the route, and every signal net was routed
+again: the hand-placed trunk's nets then carry 30 to 50% more capacitance
+(``clktrunk_2_net`` 16.6 fF in A0's extraction, 22.6 fF in B0's;
+``clktrunk_1_net`` 16.8 and 21.0 fF), from signal wires laid beside them.
+B0 freezes the tree, so the cure lies in A0 or in the ECO's route: a
+double-spacing rule on the trunk's and taps' nets in A0, which the reroute
+must keep, or an ECO that closes its route without routing every signal
+net again. Neither was run in this round.

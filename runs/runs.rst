@@ -730,6 +730,15 @@ this table.
      - 0
      - 0
      - not read
+   * - eco-11
+     - msr_top
+     - B0 on route-22, every signal net routed again
+     - +1.6
+     - 0
+     - +2.9
+     - 2
+     - 0
+     - not read
 
 At placement, hold is shown before any hold repair. The trials ran the
 top's tree and global-route stages from route-10's placement at six to eight
