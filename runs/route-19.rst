@@ -233,3 +233,74 @@ B0 freezes the tree, so the cure lies in A0 or in the ECO's route: a
 double-spacing rule on the trunk's and taps' nets in A0, which the reroute
 must keep, or an ECO that closes its route without routing every signal
 net again. Neither was run in this round.
+
+Sign-off of route-22 and eco-11
+-------------------------------
+
+The slice of route-19 in its own folder (``signoff run
+signoff/msr_slice.toml``, 4 jobs) and its B0 (``signoff/msr_slice_b0.toml``):
+
+.. code-block:: text
+
+   SIGNOFF PASS msr_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+     setup_slack_ns=0.031096 hold_slack_ns=0.00888 power_mw=140.45
+     ir: drop/VDD 0.56667 % (at most 1), drop/VSS 0.67286 % (at most 1)
+   SIGNOFF PASS msr_slice-b0: 30 passed; not applicable: antenna, rebuilt, levels, faults
+     setup_slack_ns=0.031096 hold_slack_ns=0.004657
+
+Parts of the command on route-22's top, each with its own ``--out`` in
+route-22's build folder, beside the slice's two runs:
+
+.. code-block:: text
+
+   --only slack,electrical (2 jobs, 59 minutes)
+   PASS  electrical   13 of 13 items passed, 3520 s
+   PASS  slack        36 of 36 items passed, 3523 s
+         note: timed by the project's Liberty views as given, not flat: msr_slice
+   figures: period_ns=0.64 setup_slack_ns=0.003117 hold_slack_ns=0.005381
+
+``--only`` with 14 further groups (2 jobs); its routing and levels checks
+had not reported when this record landed:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  size         2 of 2 items passed, 95 s
+   PASS  design       14 of 14 items passed, 96 s
+   PASS  structure    6 of 6 items passed, 106 s
+   PASS  equiv        6 of 6 items passed, 168 s
+   PASS  rtl          6 of 6 items passed, 189 s
+   PASS  placement    4 of 4 items passed, 1344 s
+   PASS  grid         7 of 7 items passed, 2149 s
+   PASS  macros       7 of 7 items passed, 3149 s
+   PASS  lvs          7 of 7 items passed, 3778 s
+   PASS  parasitics   3 of 3 items passed, 4300 s
+   PASS  corners      11 of 11 items passed, 4303 s
+
+On eco-11's top (``signoff/msr_top_b0.toml``):
+
+.. code-block:: text
+
+   --only frozen,slack,electrical (2 jobs, 51 minutes)
+   PASS  frozen       4 of 4 items passed, 408 s
+   PASS  electrical   13 of 13 items passed, 3017 s
+   PASS  slack        36 of 36 items passed, 3021 s
+   figures: period_ns=0.64 setup_slack_ns=0.002013 hold_slack_ns=0.005022
+
+The electrical check's worst slew is a data pin on both revisions
+(131.8 ps against 140 on A0 at SS, 104.0 ps against 110 on B0); it did not
+list B0's seven trunk pins, which the project's check reads at 60.1 to
+74.1 ps at SS, against the SDC's 60 ps clock-path limit, nor the memory
+branches of route-18's slice (86.2 ps in the layout tool's timer and 86.1
+ps in OpenROAD's on the same SPEF). Why was not traced.
+
+Not run on route-22 or eco-11: the ``clocks`` check (with its constraint
+audit about five and a half hours a revision), DRC, IR drop, power,
+gatesim, crossings, mutants, bench, coverage and goals at the top, and
+every group of B0's top but the three above. The scan-shift simulation was
+not run again. ``make views`` wrote the hand-off views of both revisions
+at both levels.
+
+CI: ``.ci/run`` on a clean clone of commit f882479 with an empty HOME
+passed in about 57 minutes and rebuilt route-22 with equal final DEF
+checksums (top ``4fed55f8``, slice ``84b7ebb7``).
