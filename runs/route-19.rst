@@ -259,8 +259,7 @@ route-22's build folder, beside the slice's two runs:
          note: timed by the project's Liberty views as given, not flat: msr_slice
    figures: period_ns=0.64 setup_slack_ns=0.003117 hold_slack_ns=0.005381
 
-``--only`` with 14 further groups (2 jobs); its routing and levels checks
-had not reported when this record landed:
+``--only`` with 14 further groups (2 jobs, 96 minutes):
 
 .. code-block:: text
 
@@ -276,6 +275,9 @@ had not reported when this record landed:
    PASS  lvs          7 of 7 items passed, 3778 s
    PASS  parasitics   3 of 3 items passed, 4300 s
    PASS  corners      11 of 11 items passed, 4303 s
+   PASS  routing      6 of 6 items passed, 5386 s
+   PASS  levels       1 of 1 items passed, 0 s
+   SIGNOFF PARTIAL msr_top (not signed off): 14 passed
 
 On eco-11's top (``signoff/msr_top_b0.toml``):
 
