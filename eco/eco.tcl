@@ -114,6 +114,243 @@ set slew_margin 5
 set hold_margin 5
 set changed [dict create]
 
+# Tracks kept clear beside the long wires of the clock nets that the
+# level's settings name (clear_clock_nets in eco/settings.tcl): each wire
+# segment of at least clear_min_length in its layer's direction gets a
+# routing obstruction over the track on either side, cut back where a wire,
+# via or pin that the ECO does not route again comes within the layer's
+# spacing. Signal nets with wire on those tracks in A0 are routed again in
+# the first round, and the obstructions are removed before the fill. Only
+# layers from M4 up are kept clear, since the cells' pins are reached on M1
+# to M3.
+set clear_min_length [dbu 5.0]
+set clear_min_level [[[ord::get_db_tech] findLayer M4] getRoutingLevel]
+proc wire_shapes {net} {
+  set shapes {}
+  if {[$net getWire] eq "NULL"} { return $shapes }
+  set iterator [odb::dbWireShapeItr]
+  set shape [odb::dbShape]
+  $iterator begin [$net getWire]
+  while {[$iterator next $shape]} {
+    if {[$shape isVia]} {
+      set via [$shape getTechVia]
+      if {$via eq "NULL"} continue
+      foreach layer [list [$via getBottomLayer] [$via getTopLayer]] {
+        lappend shapes [list [$layer getName] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] via]
+      }
+    } else {
+      lappend shapes [list [[$shape getTechLayer] getName] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] wire]
+    }
+  }
+  return $shapes
+}
+proc boxes_meet {a b gap} {
+  lassign $a ax1 ay1 ax2 ay2
+  lassign $b bx1 by1 bx2 by2
+  expr {$ax1 < $bx2 + $gap && $bx1 < $ax2 + $gap && $ay1 < $by2 + $gap && $by1 < $ay2 + $gap}
+}
+# shapes filed by layer on a grid of clear_bucket, to find those near a
+# box; once the tracks are filed in clear_near, only shapes near them are
+set clear_bucket [dbu 5.0]
+set clear_near {}
+proc bucket_add {var layer box item} {
+  upvar $var buckets
+  lassign $box x1 y1 x2 y2
+  for {set gx [expr {$x1 / $::clear_bucket}]} {$gx <= $x2 / $::clear_bucket} {incr gx} {
+    for {set gy [expr {$y1 / $::clear_bucket}]} {$gy <= $y2 / $::clear_bucket} {incr gy} {
+      if {$::clear_near ne {} && ![dict exists $::clear_near $layer,$gx,$gy]} continue
+      dict lappend buckets $layer,$gx,$gy $item
+    }
+  }
+}
+proc bucket_items {var layer box gap} {
+  upvar $var buckets
+  lassign $box x1 y1 x2 y2
+  set items {}
+  for {set gx [expr {($x1 - $gap) / $::clear_bucket}]} {$gx <= ($x2 + $gap) / $::clear_bucket} {incr gx} {
+    for {set gy [expr {($y1 - $gap) / $::clear_bucket}]} {$gy <= ($y2 + $gap) / $::clear_bucket} {incr gy} {
+      if {[dict exists $buckets $layer,$gx,$gy]} { lappend items {*}[dict get $buckets $layer,$gx,$gy] }
+    }
+  }
+  lsort -unique $items
+}
+# the two side tracks of each long segment: {layer x1 y1 x2 y2 horizontal}
+proc side_tracks {net} {
+  set tracks {}
+  foreach shape [wire_shapes $net] {
+    lassign $shape name x1 y1 x2 y2 kind
+    if {$kind ne "wire"} continue
+    set layer [[ord::get_db_tech] findLayer $name]
+    if {[$layer getRoutingLevel] < $::clear_min_level} continue
+    set width [$layer getWidth]
+    set pitch [$layer getPitch]
+    if {[$layer getDirection] eq "HORIZONTAL"} {
+      if {$x2 - $x1 < $::clear_min_length} continue
+      set centre [expr {($y1 + $y2) / 2}]
+      foreach side {-1 1} {
+        set y [expr {$centre + $side * $pitch}]
+        lappend tracks [list $name $x1 [expr {$y - $width / 2}] $x2 [expr {$y + $width / 2}] 1]
+      }
+    } else {
+      if {$y2 - $y1 < $::clear_min_length} continue
+      set centre [expr {($x1 + $x2) / 2}]
+      foreach side {-1 1} {
+        set x [expr {$centre + $side * $pitch}]
+        lappend tracks [list $name [expr {$x - $width / 2}] $y1 [expr {$x + $width / 2}] $y2 0]
+      }
+    }
+  }
+  return $tracks
+}
+# a track less the spans where kept shapes come within the spacing
+proc cut_track {track} {
+  lassign $track name x1 y1 x2 y2 horizontal
+  set spacing [[[ord::get_db_tech] findLayer $name] getSpacing]
+  set along [expr {$horizontal ? [list $x1 $x2] : [list $y1 $y2]}]
+  set pieces [list $along]
+  foreach shape [bucket_items ::kept $name [list $x1 $y1 $x2 $y2] $spacing] {
+    lassign $shape sx1 sy1 sx2 sy2
+    if {![boxes_meet [list $x1 $y1 $x2 $y2] [list $sx1 $sy1 $sx2 $sy2] $spacing]} continue
+    set from [expr {($horizontal ? $sx1 : $sy1) - $spacing}]
+    set to [expr {($horizontal ? $sx2 : $sy2) + $spacing}]
+    set next {}
+    foreach piece $pieces {
+      lassign $piece a b
+      if {$to <= $a || $from >= $b} { lappend next $piece; continue }
+      if {$from > $a} { lappend next [list $a $from] }
+      if {$to < $b} { lappend next [list $to $b] }
+    }
+    set pieces $next
+  }
+  set boxes {}
+  foreach piece $pieces {
+    lassign $piece a b
+    if {$b - $a < $spacing} continue
+    lappend boxes [expr {$horizontal ? [list $name $a $y1 $b $y2] : [list $name $x1 $a $x2 $b]}]
+  }
+  return $boxes
+}
+set clear_obstructions {}
+set clear_nets [dict create]
+set clear_patterns [eco_setting clear_clock_nets]
+if {[llength $clear_patterns]} {
+  set tracks {}
+  foreach pattern $clear_patterns {
+    set matched 0
+    foreach net [[block] getNets] {
+      if {[$net getSigType] ne "CLOCK" || ![string match $pattern [$net getName]]} continue
+      incr matched
+      lappend tracks {*}[side_tracks $net]
+    }
+    if {$matched == 0} { error "clear_clock_nets: no clock net matches $pattern" }
+  }
+  # the region that the tracks span, to pick the shapes near them
+  set region_x1 inf; set region_y1 inf; set region_x2 -inf; set region_y2 -inf
+  foreach track $tracks {
+    lassign $track name x1 y1 x2 y2
+    set region_x1 [expr {min($region_x1, $x1)}]; set region_y1 [expr {min($region_y1, $y1)}]
+    set region_x2 [expr {max($region_x2, $x2)}]; set region_y2 [expr {max($region_y2, $y2)}]
+  }
+  set region [list $region_x1 $region_y1 $region_x2 $region_y2]
+  set track_layers [lsort -unique [lmap track $tracks { lindex $track 0 }]]
+  set near [dict create]
+  set margin [dbu 1.0]
+  foreach track $tracks {
+    lassign $track name x1 y1 x2 y2
+    bucket_add near $name [list [expr {$x1 - $margin}] [expr {$y1 - $margin}] [expr {$x2 + $margin}] [expr {$y2 + $margin}]] 1
+  }
+  set clear_near $near
+  # kept shapes: clock and special nets' wires, pins of block terminals and of
+  # instances on the tracks' layers
+  set kept [dict create]
+  set signal_shapes [dict create]
+  foreach net [[block] getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+      foreach swire [$net getSWires] {
+        foreach sbox [$swire getWires] {
+          set box [list [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]]
+          if {![boxes_meet $box $region 0]} continue
+          if {[$sbox isVia]} {
+            set via [$sbox getTechVia]
+            if {$via eq "NULL"} { set via [$sbox getBlockVia] }
+            set layers [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
+          } else {
+            set layers [list [[$sbox getTechLayer] getName]]
+          }
+          foreach layer $layers {
+            if {$layer in $track_layers} { bucket_add kept $layer $box $box }
+          }
+        }
+      }
+      continue
+    }
+    set clock [expr {[$net getSigType] eq "CLOCK"}]
+    foreach shape [wire_shapes $net] {
+      lassign $shape layer x1 y1 x2 y2
+      if {$layer ni $track_layers || ![boxes_meet [list $x1 $y1 $x2 $y2] $region 0]} continue
+      if {$clock} {
+        bucket_add kept $layer [list $x1 $y1 $x2 $y2] [list $x1 $y1 $x2 $y2]
+      } else {
+        bucket_add signal_shapes $layer [list $x1 $y1 $x2 $y2] [list [$net getName] $x1 $y1 $x2 $y2]
+      }
+    }
+  }
+  foreach bterm [[block] getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        set layer [[$box getTechLayer] getName]
+        set pin [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        if {$layer in $track_layers} { bucket_add kept $layer $pin $pin }
+      }
+    }
+  }
+  # blocks are kept whole; a cell with a pin on the tracks' layers stops the
+  # stage, since its pins are not read here
+  set pin_layers [dict create]
+  foreach inst [[block] getInsts] {
+    set master [$inst getMaster]
+    set bbox [$inst getBBox]
+    set box [list [$bbox xMin] [$bbox yMin] [$bbox xMax] [$bbox yMax]]
+    if {![boxes_meet $box $region 0]} continue
+    if {[$master isBlock]} {
+      foreach layer $track_layers { bucket_add kept $layer $box $box }
+      continue
+    }
+    set name [$master getName]
+    if {![dict exists $pin_layers $name]} {
+      set layers {}
+      foreach mterm [$master getMTerms] {
+        foreach mpin [$mterm getMPins] {
+          foreach geometry [$mpin getGeometry] {
+            set layer [$geometry getTechLayer]
+            if {$layer ne "NULL"} { lappend layers [$layer getName] }
+          }
+        }
+      }
+      dict set pin_layers $name [lsort -unique $layers]
+    }
+    foreach layer [dict get $pin_layers $name] {
+      if {$layer in $track_layers} { error "clear tracks: $name has pins on $layer" }
+    }
+  }
+  set boxes {}
+  foreach track $tracks {
+    lappend boxes {*}[cut_track $track]
+  }
+  foreach box $boxes {
+    lassign $box name x1 y1 x2 y2
+    lappend clear_obstructions [odb::dbObstruction_create [block] [[ord::get_db_tech] findLayer $name] $x1 $y1 $x2 $y2]
+    set spacing [[[ord::get_db_tech] findLayer $name] getSpacing]
+    foreach shape [bucket_items signal_shapes $name [list $x1 $y1 $x2 $y2] $spacing] {
+      lassign $shape net sx1 sy1 sx2 sy2
+      if {[boxes_meet [list $x1 $y1 $x2 $y2] [list $sx1 $sy1 $sx2 $sy2] $spacing]} {
+        dict set clear_nets $net [[block] findNet $net]
+      }
+    }
+  }
+  puts "clear tracks: [llength $tracks] side tracks, [llength $boxes] obstructions, [dict size $clear_nets] signal nets on them routed again"
+}
+
 # One round: repair, legalise the new and resized cells, route the changed
 # nets again. Returns the router's markers.
 proc eco_round {round} {
@@ -170,6 +407,10 @@ proc eco_round {round} {
     if {![dict exists $round_pins $name] || [dict get $round_pins $name] ne $pins} {
       dict set round_changed $name [[block] findNet $name]
     }
+  }
+  # the first round also routes again the signal nets on the clear tracks
+  if {$round == 1} {
+    set round_changed [dict merge $round_changed $::clear_nets]
   }
   set destroyed 0
   dict for {name net} $round_changed {
@@ -307,6 +548,11 @@ if {$markers == 0 && [info exists port_window_rounds]} {
     set markers [eco_route port_$port_round 0]
     if {$markers > 0} break
   }
+}
+
+# the clear tracks' obstructions go before the fill
+foreach obstruction $clear_obstructions {
+  odb::dbObstruction_destroy $obstruction
 }
 
 # fill, supplies and the B0 database

@@ -22,10 +22,20 @@
 # Markers that outlast the clearings are taken up by routing every signal
 # net again (reroute_all): on route-15's top 7 to 12 markers stayed at
 # u_slice0's north-west corner after the clearings (eco-8).
+#
+# The tracks beside the wires of the clock nets named under clear_clock_nets
+# are kept free of signal wires while B0 routes: the top's trunk, halves,
+# taps and split tree nets, which the flow builds by hand, about 100 um
+# each. When the ECO routed every signal net again, wires laid on those
+# tracks raised the nets' coupling capacitance by up to 75% and put 7 clock
+# pins over 60 ps at SS (eco-11, 74.1 ps at clktrunk_3/A against 54.7 ps at
+# worst in A0). The tree builder's double-spacing rule on those nets did not
+# keep the rerouted wires off (trial eco-12a).
 proc eco_setting {key} {
   set settings {
-    msr_slice {rounds 1 overflow_allowed 0 slew_barred {} marker_clearings 2 reroute_all 0}
-    msr_top {rounds 2 overflow_allowed 40 slew_barred {BUF*_ASAP7_75t_R} marker_clearings 2 reroute_all 1}
+    msr_slice {rounds 1 overflow_allowed 0 slew_barred {} marker_clearings 2 reroute_all 0 clear_clock_nets {}}
+    msr_top {rounds 2 overflow_allowed 40 slew_barred {BUF*_ASAP7_75t_R} marker_clearings 2 reroute_all 1
+      clear_clock_nets {clktrunk_*_net clkhalf_*_net clktap_*_net clksplit_*_net}}
   }
   dict get $settings $::level $key
 }
