@@ -147,7 +147,7 @@ Revision B0
 B0 is the same block, closed again by ECO for the revised aging guidance: a
 hold uncertainty of 10 ps at SS and FF and a data-net transition of at most
 110 ps. Outline, pins, macros, clock tree, power and port budgets are those
-of A0. In run eco-11 both levels' B0 were made on route-22 (its slice is
+of A0. In run eco-12 both levels' B0 were made on route-22 (its slice is
 route-19's); the slice's B0 is signed off, and both netlists are proved
 equal to the RTL and to A0's (``make eco-count``):
 
@@ -155,16 +155,17 @@ equal to the RTL and to A0's (``make eco-count``):
 level      A0 cells  added  resized  moved  removed  added and moved
 =========  ========  =====  =======  =====  =======  ===============
 msr_slice    28,041      6        0      0        0            0.02%
-msr_top     126,876    292      199     42        0            0.26%
+msr_top     126,876    207      154      4        0            0.17%
 =========  ========  =====  =======  =====  =======  ===============
 
-The top's B0 misses the 60 ps clock-net transition on 7 pins of the clock
-trunk (74.1 ps at worst): the ECO routed every signal net again, and the
-trunk's nets gained capacitance from the wires laid beside them. A0 meets
-it (54.7 ps).
+Both revisions of the top meet the 60 ps clock-net transition at SS with
+54.7 ps at worst (route-22 and eco-12). The ECO keeps the tracks beside the
+hand-built clock trunk, halves, taps and split tree nets free of signal
+wires, since wires laid there add to those nets' capacitance and put
+trunk pins over the limit (``eco/README.rst``).
 
 ``make views`` builds the hand-off views of both revisions at both levels;
-on route-22 and eco-11 it wrote all four sets (GDS, abstract, Liberty at
+on route-22 and eco-12 it wrote all four sets (GDS, abstract, Liberty at
 SS, TT and FF, netlist, SPEF for each corner and the SDC of each mode).
 
 The top's ECO had failed to close its route until eco-10. The corner where
@@ -176,5 +177,6 @@ eco-8). The ECO now routes again, in turn, the nets that the markers name
 and then every signal net, keeping the clock nets' wires, and sets the input
 paths' delay cells again on its own extracted wires; on route-18's top its
 second detailed-route call closed the route without either fallback, and on
-route-22's it needed both in its first round (eco-11). The allowance is 3%
+route-22's, with the tracks beside the clock trunk kept clear, its first
+round's detailed route closed it the same way (eco-12). The allowance is 3%
 of each level's A0 cells (841 at the slice, 3,806 at route-22's top).

@@ -51,7 +51,15 @@ RVT BUFx2 cells (eco-7). Extraction is OpenROAD's, as in the flow
        (``summary_eco_start.txt``)
    * - 2
      - fillers removed; clock nets and the cells that drive them marked
-       dont_touch
+       dont_touch; where the level's settings name clock nets under
+       ``clear_clock_nets`` (at the top the trunk, halves, taps and split
+       tree nets that the flow builds by hand), a routing obstruction over
+       the track on either side of each of their wires of 5 um or more
+       from M4 up, cut back where a kept wire, via or pin comes within the
+       layer's spacing, and the signal nets with wire on those tracks added
+       to the first round's changed nets, so that no signal wire lies
+       beside them in B0 (signal wires laid there by the ECO's route put 7
+       of the top's clock pins over 60 ps in eco-11; ``runs/eco-12.rst``)
    * - 3
      - incremental global route opened, data slew repaired to the 110 ps
        limit less 5%, hold repaired to a 5 ps margin at the ends that miss
@@ -72,9 +80,7 @@ RVT BUFx2 cells (eco-7). Extraction is OpenROAD's, as in the flow
        markers still left after that have every signal net routed again
        from a new global route, the clock nets keeping their wires, where
        the level's setting ``reroute_all`` asks for it (the top). The
-       signal wires then laid beside the clock trunk add to its
-       capacitance: on route-22's top (eco-11) the trunk's nets gained 30 to
-       50%, and 7 clock pins went over the 60 ps limit
+       obstructions of step 2 stand through every route of the stage
    * - 5a
      - where the level's ECO settings ask for a further round, extraction
        of the round's wires and steps 3 to 5 again on them
@@ -86,7 +92,7 @@ RVT BUFx2 cells (eco-7). Extraction is OpenROAD's, as in the flow
        each end meets the 3 ps setup target
        and the hold margin, then steps 4 and 5 without ``reroute_all``
    * - 6
-     - fillers, supply connections, ``final.odb``, ``final.def`` and
+     - the obstructions of step 2 removed, fillers, supply connections, ``final.odb``, ``final.def`` and
        ``final.v``
    * - 7
      - extraction to ``final.spef`` and timing on it (``summary_eco.txt``);

@@ -739,6 +739,15 @@ this table.
      - 2
      - 0
      - not read
+   * - eco-12
+     - msr_top
+     - B0 on route-22, the tracks beside the clock trunk kept clear
+     - +2.8
+     - 0
+     - +3.4
+     - 1
+     - 0
+     - not read
 
 At placement, hold is shown before any hold repair. The trials ran the
 top's tree and global-route stages from route-10's placement at six to eight
