@@ -221,6 +221,23 @@ After the slice's run, ``--only power,ir,drc,levels,bench,size,goals -j 3``:
    PASS  power        4 of 4 items passed, 1825 s
          note: each msr_slice counts with the 140.4 mW of its own run
 
+Its IR drop and DRC checks had not printed a verdict when this record
+landed (DRC had read 300 of its 463 windows at 18:37). The IR solver's
+logs in the run's folder, for the two rails with the slices counted:
+
+.. code-block:: text
+
+   Net              : VDD
+   Total power      : 1.15e+00 W
+   Worstcase IR drop: 1.83e-02 V
+   Percentage drop  : 2.91 %
+   Net              : VSS
+   Worstcase IR drop: 1.89e-02 V
+   Percentage drop  : 2.99 %
+
+These are route-18's figures on the same grid, against the 2% limit; the
+rows stand in ``signoff/pending``.
+
 The top's B0 (eco-12), ``--only frozen,slack,electrical,clocks -j 2``:
 
 .. code-block:: text
@@ -242,5 +259,35 @@ levels,bench,goals -j 2``:
 The goals check could not judge the die area, since that run left out the
 check that measures it; the die is A0's, which the ``frozen`` check holds.
 
+``--only placement,grid,macros,lvs,parasitics,corners,routing,power,ir,drc,
+crossings,gatesim,coverage,mutants,bench,size,goals -j 3``, started at
+16:58; by 18:37:
+
+.. code-block:: text
+
+   PASS  size         2 of 2 items passed, 141 s
+   PASS  coverage     3 of 3 items passed, 609 s
+   PASS  bench        13 of 13 items passed, 1328 s
+   PASS  placement    4 of 4 items passed, 1577 s
+   PASS  gatesim      18 of 18 items passed, 1898 s
+   PASS  mutants      2 of 2 items passed, 2412 s
+
+Its other checks were still running when this record landed.
+
 The top's ``clocks`` check, with its constraint audit, was started on A0 at
-14:13 and on B0 at 15:09 (both ``-j 2``, beside the runs above).
+14:13 and on B0 at 15:09 (both ``-j 2``, beside the runs above). Both were
+stopped before they reported, since neither could end before the session
+did:
+
+- B0's at 16:57, when its six timing sessions had ended (frozen, slack and
+  electrical had passed) and its audit had not begun searching.
+- A0's at 17:16. Its audit of the functional mode had begun at 15:43 and
+  had searched from 851 of the top's 2,327 ports in its first pass, 10 to
+  17 ports a minute, one core busy; a second pass with the exceptions
+  applied and the shift mode's two passes follow it (``runs/audit.rst``),
+  so the check needed several more hours than the session had left.
+
+So the ``clocks`` check has not reported on either revision of the top.
+Started alone at the beginning of a session, on a build folder that is
+still in place, one revision takes about six hours or more (route-13's run
+of the constraint checks took 5 h 38 min).
