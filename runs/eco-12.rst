@@ -221,22 +221,23 @@ After the slice's run, ``--only power,ir,drc,levels,bench,size,goals -j 3``:
    PASS  power        4 of 4 items passed, 1825 s
          note: each msr_slice counts with the 140.4 mW of its own run
 
-Its IR drop and DRC checks had not printed a verdict when this record
-landed (DRC had read 300 of its 463 windows at 18:37). The IR solver's
-logs in the run's folder, for the two rails with the slices counted:
+Its further checks (the run took 3 h 47 min):
 
 .. code-block:: text
 
-   Net              : VDD
-   Total power      : 1.15e+00 W
-   Worstcase IR drop: 1.83e-02 V
-   Percentage drop  : 2.91 %
-   Net              : VSS
-   Worstcase IR drop: 1.89e-02 V
-   Percentage drop  : 2.99 %
+   OPEN  ir           0 of 2 items passed, 5193 s
+         fail drop/VDD: 2.91 % (at most 2), 18.3 mV at u_slice2 (465.33, 63.014) [open: ...]
+         fail drop/VSS: 2.9938 % (at most 2), 18.9 mV at u_slice2 (465.33, 62.63) [open: ...]
+   PASS  drc          3 of 3 items passed, 13613 s
+         note: the deck ran on 463 of the die's 2312 windows; --seed draws others
+   PASS  levels       1 of 1 items passed, 0 s
+   ERROR goals        2 of 3 items passed, 0 s
+         error die_area_um2: this run measured no figure die_area_um2; ...
+   figures: bench_placement_latency_cycles=11 bench_lane_rate_permille=1000 synth_cells=68431 power_mw=1154.4
 
-These are route-18's figures on the same grid, against the 2% limit; the
-rows stand in ``signoff/pending``.
+The IR drop is route-18's on the same grid, and its rows stand in
+``signoff/pending``. Goals could not judge the die area, since the run left
+out the check that measures it.
 
 The top's B0 (eco-12), ``--only frozen,slack,electrical,clocks -j 2``:
 
