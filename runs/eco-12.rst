@@ -237,7 +237,14 @@ Its further checks (the run took 3 h 47 min):
 
 The IR drop is route-18's on the same grid, and its rows stand in
 ``signoff/pending``. Goals could not judge the die area, since the run left
-out the check that measures it.
+out the check that measures it; ``--only placement,size,bench,goals -j 2``
+then:
+
+.. code-block:: text
+
+   PASS  placement    4 of 4 items passed, 361 s
+   PASS  goals        3 of 3 items passed, 0 s
+   figures: ... die_area_um2=2.2549e+05 core_area_um2=2.2331e+05 cell_area_um2=20488
 
 The top's B0 (eco-12), ``--only frozen,slack,electrical,clocks -j 2``:
 
@@ -272,8 +279,22 @@ crossings,gatesim,coverage,mutants,bench,size,goals -j 3``, started at
    PASS  placement    4 of 4 items passed, 1577 s
    PASS  gatesim      18 of 18 items passed, 1898 s
    PASS  mutants      2 of 2 items passed, 2412 s
+   PASS  crossings    7 of 7 items passed, 6840 s
+   PASS  grid         7 of 7 items passed, 7336 s
+   PASS  power        4 of 4 items passed, 9924 s
+   PASS  macros       7 of 7 items passed, 10520 s
 
-Its other checks were still running when this record landed.
+Its LVS, parasitics, corners, routing, IR drop and DRC checks had not
+reported when this record landed (at 20:05), and the run ends with the
+session. ``--only placement,size,bench,goals -j 2`` on B0:
+
+.. code-block:: text
+
+   PASS  size         2 of 2 items passed, 145 s
+   PASS  bench        13 of 13 items passed, 238 s
+   PASS  placement    4 of 4 items passed, 358 s
+   PASS  goals        3 of 3 items passed, 0 s
+   figures: ... die_area_um2=2.2549e+05 core_area_um2=2.2331e+05 cell_area_um2=20497
 
 The top's ``clocks`` check, with its constraint audit, was started on A0 at
 14:13 and on B0 at 15:09 (both ``-j 2``, beside the runs above). Both were
