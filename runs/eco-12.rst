@@ -285,8 +285,8 @@ crossings,gatesim,coverage,mutants,bench,size,goals -j 3``, started at
    PASS  macros       7 of 7 items passed, 10520 s
 
 Its LVS, parasitics, corners, routing, IR drop and DRC checks had not
-reported when this record landed (at 20:05), and the run ends with the
-session. ``--only placement,size,bench,goals -j 2`` on B0:
+reported by 20:05, when the run was stopped, since its DRC alone needed
+more time than the session had left. ``--only placement,size,bench,goals -j 2`` on B0:
 
 .. code-block:: text
 
