@@ -21,6 +21,12 @@ if {![info exists ::env(MSR_VIEW_SDC)]} {
 }
 set_load 5 [all_outputs]
 
+# Port budgets count from the clock arrival at the register that
+# at_mean_arrival picks in a session of this level alone, with the slices
+# timed by their views as hardened partitions: the register nearest the mean
+# arrival over the top's own registers, at each corner. The slices' registers
+# do not count. Flat timing reads these constraints as such a session
+# resolved them, so it counts from the same register.
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 set ring [at_mean_arrival ring_clk]
