@@ -7,6 +7,7 @@ set top_netlist $::env(FLAT_TOP_NETLIST)
 set slice_netlist $::env(FLAT_SLICE_NETLIST)
 set top_spef $::env(FLAT_TOP_SPEF)
 set slice_spef $::env(FLAT_SLICE_SPEF)
+set resolved $::env(FLAT_RESOLVED_SDC)
 source flow/settings/common.tcl
 set_thread_count [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS) : 4}]
 
@@ -30,7 +31,7 @@ proc finish {} {
   close $::figures
   exit [expr {$::misses ? 1 : 0}]
 }
-foreach file [list $top_netlist $slice_netlist $top_spef $slice_spef flow/constraints/msr_top_$mode.sdc] {
+foreach file [list $top_netlist $slice_netlist $top_spef $slice_spef $resolved] {
   if {![file exists $file]} {
     miss "$file is missing"
     finish
@@ -47,11 +48,19 @@ read_verilog $slice_netlist
 read_verilog $top_netlist
 link_design msr_top
 
-# The top's constraints, with the slice's derate on its memories, which have
-# a typical view only and which the top's file does not see.
+# The top's constraints as a session of the top alone resolved them
+# (port_reference.tcl), so that the port budgets count from the register that
+# the top's own timing and the sign-off count from, not from one that the
+# slices' registers move the mean to; then the slice's derate on its
+# memories, which have a typical view only and which the top's file does not
+# see.
 set clock_tree_built [expr {[llength [get_pins -quiet -of_objects [get_nets clk]]] < 100}]
 figure clock_tree [expr {$clock_tree_built ? "propagated" : "ideal"}]
-read_sdc flow/constraints/msr_top_$mode.sdc
+read_sdc $resolved
+set text [open $resolved]
+set references [lsort -unique [regexp -all -inline {reference_pin \[get_pins \{[^\}]*\}\]} [read $text]]]
+close $text
+if {![llength $references] && $clock_tree_built} { miss "$resolved names no reference register" }
 foreach macro $memories {
   set_timing_derate -early -cell_delay 0.90 [get_lib_cells */$macro]
   set_timing_derate -late -cell_delay 1.10 [get_lib_cells */$macro]
@@ -80,6 +89,39 @@ if {[regexp {Found (\d+) unannotated} [read $text] -> unannotated]} {
   figure unannotated_drivers $unannotated
 }
 close $text
+
+# the reference registers' late arrival, flat
+foreach reference $references {
+  regexp {\{([^\}]*)\}} $reference -> name
+  set pin [get_pins -quiet $name]
+  if {![llength $pin]} {
+    miss "reference register $name is not in the flat netlist"
+    continue
+  }
+  set clock [lindex [lmap one [get_property $pin clocks] { get_full_name $one }] 0]
+  figure reference_$clock $name
+  figure reference_arrival_${clock}_ps [format %.1f [get_property $pin arrival_max_rise]]
+}
+
+# slack of the paths from and to the ports
+proc worst_slack {args} {
+  set worst ""
+  foreach end [find_timing_paths {*}$args -group_path_count 1 -endpoint_path_count 1] {
+    set slack [get_property $end slack]
+    if {$worst eq "" || $slack < $worst} { set worst $slack }
+  }
+  return $worst
+}
+foreach {key side way ports} [list \
+    input_setup max -from [all_inputs -no_clocks] output_setup max -to [all_outputs] \
+    input_hold min -from [all_inputs -no_clocks] output_hold min -to [all_outputs]] {
+  set slack [worst_slack -path_delay $side $way $ports]
+  if {$slack eq ""} {
+    miss "no timed path for $key"
+    continue
+  }
+  figure ${key}_wns_ps [format %.1f $slack]
+}
 
 # slack over the whole block
 figure setup_wns_ps [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]]

@@ -67,11 +67,27 @@ constraint-coverage-one:
 
 # The whole block at once: the top's netlist with each slice copy's
 # parasitics, at SS and FF in both modes. A level's SPEF is the flow's where
-# it wrote one for the stage or for routing, else extracted here.
+# it wrote one for the stage or for routing, else extracted here. Each corner
+# and mode first resolves the top's constraints in a session of the top alone
+# with the slices' views (port_reference.tcl), and flat timing reads them so
+# resolved. FLAT_REVISION = b0 times B0's final levels on B0's constraints
+# and slice views.
 FLAT_STAGE ?= $(TARGET_STAGE)
+FLAT_REVISION ?= a0
 flat_spef = $(firstword $(wildcard $(FLOW_BUILD_ROOT)/$1/$(FLAT_STAGE).spef $(if $(filter final,$(FLAT_STAGE)),$(FLOW_BUILD_ROOT)/$1/route.spef)))
+ifeq ($(FLAT_REVISION),b0)
+FLAT_LEVEL_ROOT := $(ECO_BUILD)
+FLAT_SLICE_SPEF ?= $(ECO_BUILD)/msr_slice/final.spef
+FLAT_TOP_SPEF ?= $(ECO_BUILD)/msr_top/final.spef
+FLAT_SLICE_VIEWS ?= $(ECO_SLICE_VIEWS)
+FLAT_SDC_PREFIX := eco/constraints/msr_top_b0
+else
+FLAT_LEVEL_ROOT := $(FLOW_BUILD_ROOT)
 FLAT_SLICE_SPEF ?= $(call flat_spef,msr_slice)
 FLAT_TOP_SPEF ?= $(call flat_spef,msr_top)
+FLAT_SLICE_VIEWS ?= $(SLICE_VIEWS)
+FLAT_SDC_PREFIX := flow/constraints/msr_top
+endif
 flat-timing:
 	@mkdir -p $(TARGET_OUT)/logs
 	@status=0; \
@@ -81,20 +97,29 @@ flat-timing:
 	    if [ $$level = msr_slice ] && [ -n "$$slice_spef" ]; then continue; fi; \
 	    if [ $$level = msr_top ] && [ -n "$$top_spef" ]; then continue; fi; \
 	    log=$(TARGET_OUT)/logs/parasitics_$${level}_$(FLAT_STAGE)_$$corner.log; \
-	    TARGET_LEVEL=$$level TARGET_DB=$(FLOW_BUILD_ROOT)/$$level/$(FLAT_STAGE).odb TARGET_OUT=$(TARGET_OUT) \
+	    TARGET_LEVEL=$$level TARGET_DB=$(FLAT_LEVEL_ROOT)/$$level/$(FLAT_STAGE).odb TARGET_OUT=$(TARGET_OUT) \
 	      TARGET_NAME=parasitics TARGET_TAG=_$$corner FLOW_CORNER=$$corner PLATFORM_DIR=$(PLATFORM_DIR) \
-	      BLOCK_VIEWS=$(SLICE_VIEWS) FLOW_THREADS=$(FLOW_THREADS) $(FLOW_PNR) scripts/targets/parasitics.tcl > $$log 2>&1 \
+	      BLOCK_VIEWS=$(FLAT_SLICE_VIEWS) FLOW_THREADS=$(FLOW_THREADS) $(FLOW_PNR) scripts/targets/parasitics.tcl > $$log 2>&1 \
 	      || { grep '^MISS' $$log; echo "parasitics of $$level failed, see $$log"; status=1; continue; }; \
 	    spef=$$(sed -n 's/^spef //p' $$log); \
 	    if [ $$level = msr_slice ]; then slice_spef=$$spef; else top_spef=$$spef; fi; \
 	  done; \
 	  for mode in $(TARGET_MODES); do \
+	    resolved=$(TARGET_OUT)/flat_constraints_$(FLAT_STAGE)_$${corner}_$$mode.sdc; \
+	    rm -f $$resolved; \
+	    echo "port_reference $(FLAT_STAGE) $$corner $$mode"; \
+	    log=$(TARGET_OUT)/logs/port_reference_$(FLAT_STAGE)_$${corner}_$$mode.log; \
+	    TARGET_OUT=$(TARGET_OUT) FLAT_STAGE=$(FLAT_STAGE) FLAT_MODE=$$mode FLOW_CORNER=$$corner PLATFORM_DIR=$(PLATFORM_DIR) \
+	      FLAT_TOP_NETLIST=$(FLAT_LEVEL_ROOT)/msr_top/$(FLAT_STAGE).v FLAT_TOP_SPEF=$${top_spef:-missing} \
+	      FLAT_SLICE_VIEWS=$(FLAT_SLICE_VIEWS) FLAT_SDC=$(FLAT_SDC_PREFIX)_$$mode.sdc FLAT_RESOLVED_SDC=$$resolved \
+	      FLOW_THREADS=$(FLOW_THREADS) $(FLOW_PNR) scripts/targets/port_reference.tcl > $$log 2>&1 || status=1; \
+	    grep -E '^([a-z][a-z0-9_]* \S+|MISS .*)$$' $$log; \
 	    echo "flat_timing $(FLAT_STAGE) $$corner $$mode"; \
 	    log=$(TARGET_OUT)/logs/flat_timing_$(FLAT_STAGE)_$${corner}_$$mode.log; \
 	    TARGET_OUT=$(TARGET_OUT) FLAT_STAGE=$(FLAT_STAGE) FLAT_MODE=$$mode FLOW_CORNER=$$corner PLATFORM_DIR=$(PLATFORM_DIR) \
-	      FLAT_TOP_NETLIST=$(FLOW_BUILD_ROOT)/msr_top/$(FLAT_STAGE).v FLAT_SLICE_NETLIST=$(FLOW_BUILD_ROOT)/msr_slice/$(FLAT_STAGE).v \
-	      FLAT_TOP_SPEF=$${top_spef:-missing} FLAT_SLICE_SPEF=$${slice_spef:-missing} FLOW_THREADS=$(FLOW_THREADS) \
-	      $(FLOW_PNR) scripts/targets/flat_timing.tcl > $$log 2>&1 || status=1; \
+	      FLAT_TOP_NETLIST=$(FLAT_LEVEL_ROOT)/msr_top/$(FLAT_STAGE).v FLAT_SLICE_NETLIST=$(FLAT_LEVEL_ROOT)/msr_slice/$(FLAT_STAGE).v \
+	      FLAT_TOP_SPEF=$${top_spef:-missing} FLAT_SLICE_SPEF=$${slice_spef:-missing} FLAT_RESOLVED_SDC=$$resolved \
+	      FLOW_THREADS=$(FLOW_THREADS) $(FLOW_PNR) scripts/targets/flat_timing.tcl > $$log 2>&1 || status=1; \
 	    grep -E '^([a-z][a-z0-9_]* \S+|MISS .*)$$' $$log; \
 	  done; \
 	done; \
