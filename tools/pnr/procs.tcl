@@ -16,3 +16,11 @@ proc keep_on_layers {layers nets} {
 proc eco_hold_options {} {
   list -hold_missed_only
 }
+
+# the walks along the netlist from and to pins, under OpenSTA's names
+if {[info commands all_fanout] eq ""} {
+  proc all_fanout {args} { get_fanout {*}$args }
+}
+if {[info commands all_fanin] eq ""} {
+  proc all_fanin {args} { get_fanin {*}$args }
+}
