@@ -16,6 +16,9 @@ set slice_views $::env(FLAT_SLICE_VIEWS)
 set sdc $::env(FLAT_SDC)
 set resolved $::env(FLAT_RESOLVED_SDC)
 source flow/settings/common.tcl
+if {[info exists ::env(FLOW_TOOL_PROCS)]} {
+  source $::env(FLOW_TOOL_PROCS)
+}
 set_thread_count [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS) : 4}]
 
 file mkdir $target_out
@@ -68,6 +71,61 @@ foreach clock {clk ring_clk} {
   figure reference_$clock [get_full_name $pin]
   figure mean_arrival_${clock}_ps [format %.1f [mean_clock_arrival $clock]]
   figure reference_arrival_${clock}_ps [format %.1f [get_property $pin arrival_max_rise]]
+}
+if {$misses} finish
+
+# The registers on port paths against that mean: each register whose data
+# pin an input reaches, or whose output reaches an output, through logic of
+# the top (the slices' own port registers are judged at their level). Its
+# arrival is midway between early and late, as the mean's is. The limit is
+# 5% of the clock's period, the sign-off's port skew limit at ASAP7
+# (FLAT_PORT_SKEW_PCT sets another share, to see the check fail).
+set skew_share [expr {[info exists ::env(FLAT_PORT_SKEW_PCT)] ? $::env(FLAT_PORT_SKEW_PCT) / 100.0 : 0.05}]
+proc midway {pin} {
+  expr {([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2.0}
+}
+proc register_clock_pins {pins} {
+  set found {}
+  foreach pin $pins {
+    set cell [get_cells -of_objects $pin]
+    if {[get_property $cell ref_name] eq "msr_slice"} continue
+    foreach clock_pin [get_pins -of_objects $cell -filter "is_register_clock == 1"] {
+      dict set found [get_full_name $clock_pin] $clock_pin
+    }
+  }
+  return $found
+}
+set registers [register_clock_pins [all_fanout -from [all_inputs -no_clocks] -endpoints_only -flat]]
+foreach pin [all_fanin -to [all_outputs] -startpoints_only -flat] {
+  if {[get_property $pin is_register_clock]} {
+    set cell [get_cells -of_objects $pin]
+    if {[get_property $cell ref_name] ne "msr_slice"} { dict set registers [get_full_name $pin] $pin }
+  }
+}
+foreach clock {clk ring_clk} {
+  set mean [mean_clock_arrival $clock]
+  set limit [expr {$skew_share * [get_property [get_clocks $clock] period]}]
+  set count 0
+  set over 0
+  set worst 0.0
+  set worst_pin ""
+  dict for {name pin} $registers {
+    if {$clock ni [lmap one [get_property $pin clocks] { get_full_name $one }]} continue
+    incr count
+    set off [expr {abs([midway $pin] - $mean)}]
+    if {$off > $limit} { incr over }
+    if {$off > $worst} {
+      set worst $off
+      set worst_pin $name
+    }
+  }
+  figure port_registers_$clock $count
+  figure port_register_skew_${clock}_ps [format %.1f $worst]
+  figure port_register_skew_${clock}_limit_ps [format %.1f $limit]
+  figure port_register_skew_${clock}_worst $worst_pin
+  figure port_registers_over_$clock $over
+  if {!$count} { miss "no port register of $clock found" }
+  if {$over} { miss [format "%d port registers of %s more than %.1f ps from the mean (%.1f ps at %s)" $over $clock $limit $worst $worst_pin] }
 }
 if {$misses} finish
 
