@@ -190,7 +190,8 @@ here ``u_slice0/g_lane[0].u_lane.u_plc_queue.g_entry[4].stored[10]``; the
 flow's timing of the top, like the sign-off, times the slices by their
 views and counts from the top's own registers (``g_bay[2]``'s
 ``g_entry[7].entry_q[30]``), where those paths meet. The miss stands in
-``signoff/pending`` as ``flat_setup_ps``. The insertion target, missed by
+``signoff/pending`` as ``flat_setup_ps``; run flat-1 later gave flat
+timing the top's own reference, met it and took the row out. The insertion target, missed by
 route-18, is met, and its row is out of ``signoff/pending``.
 
 B0 on route-22 (eco-11)
