@@ -4,13 +4,21 @@ source flow/scripts/common.tcl
 # session writes either one corner's timing view (the abstract with SS) from
 # constraints without port drivers (MSR_VIEW_SDC), since a session with
 # several corners loaded gives every view the slow clock-to-output, or one
-# mode's constraints as the timer read them.
+# mode's constraints as the timer read them at SS. For those the parasitics
+# are read first, as the sign-off reads them, so that the port budgets'
+# reference register is the one nearest the mean arrival with the wires in.
 set ::clock_tree_built 1
 load_libraries
 read_db $::env(VIEW_DB)
-read_sdc $::env(VIEW_SDC)
-source $platform/setRC.tcl
-read_spef $::env(VIEW_SPEF)
+if {[info exists ::env(VIEW_MODE)]} {
+  source $platform/setRC.tcl
+  read_spef $::env(VIEW_SPEF)
+  read_sdc $::env(VIEW_SDC)
+} else {
+  read_sdc $::env(VIEW_SDC)
+  source $platform/setRC.tcl
+  read_spef $::env(VIEW_SPEF)
+}
 
 set out $::env(VIEW_OUT)
 file mkdir $out
