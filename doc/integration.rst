@@ -146,8 +146,8 @@ Views
    * - ``msr_top_SS.spef``, ``msr_top_TT.spef``, ``msr_top_FF.spef``
      - the extracted parasitics, one set of rules for every corner
    * - ``msr_top_func.sdc``, ``msr_top_shift.sdc``
-     - each mode's constraints as the timer read them, port delays with
-       their reference register
+     - each mode's constraints as the timer read them at SS, parasitics
+       read first, port delays with their reference register
 
 The folder ``msr_slice`` beside it holds the same views of the slice, whose
 abstract and timing views are those that the top of that revision was laid

@@ -189,8 +189,9 @@ Hand-off views
      - the extracted parasitics; ASAP7 has one set of extraction rules, so
        the three are the same
    * - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
-     - each mode's constraints as the timer read them, with port delays
-       resolved against the mean clock arrival
+     - each mode's constraints as the timer read them at SS, with the
+       parasitics read first, port delays resolved against the register
+       nearest the mean clock arrival
 
 The slice's abstract and timing views are those that the top of the same
 revision was laid out and signed off with: the flow's for A0, the ECO's for
