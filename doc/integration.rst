@@ -81,8 +81,8 @@ with ``at_mean_arrival``, and the hand-off constraints under Views name the
 register so picked. Flat timing (``make flat-timing``) counts from the same
 register: it resolves the top's constraints in a session of the top alone
 and reads them flat. The registers on the top's port paths stand within
-20.1 ps of that mean at SS and 14.6 ps at FF in both revisions (run
-flat-1, on the flow's extraction), so the mean arrival at the port
+20.1 ps of that mean at SS, 15.0 ps at TT and 14.6 ps at FF in both
+revisions (run flat-1, on the flow's extraction), so the mean arrival at the port
 registers is the same to within that. In run flat-1 the mean arrival of
 ``clk`` after the ``clk`` pin is 588.4 ps at SS and 420.0 ps at FF in A0
 (route-22), and 579.4 ps and 412.7 ps in B0 (eco-12); that of ``ring_clk``

@@ -125,7 +125,11 @@ Each check seen to fail
 What this run does not show
 ---------------------------
 
-- TT was not run; the sign-off's port skew is judged at every corner.
+- TT is outside ``make flat-timing``'s corners; it was run once by hand
+  (``make flat-timing TARGET_CORNERS=TT`` for each revision, exit 0, no
+  miss): port registers of ``clk`` within 15.0 ps (A0) and 13.4 ps (B0) of
+  the mean (477.6 ps and 469.6 ps), ``ring_clk`` within 9.4 ps and 7.5 ps;
+  flat setup +79.1 ps and +82.2 ps, hold +9.7 ps and +8.6 ps.
 - The port registers are found by walking from the ports through the top's
   logic to the first register; the slices' own port registers are judged
   at the slice's level (sign-off ``clocks`` passes there). The asynchronous
