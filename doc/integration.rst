@@ -77,16 +77,23 @@ reference register: the register of the top level whose clock arrival,
 midway between early and late, is nearest the mean over the top level's own
 registers, at each corner. The slices are hardened partitions, timed by
 their views, and their registers do not count. The top's constraints pick it
-with ``at_mean_arrival``, and the hand-off constraints under Views name the
-register so picked. Flat timing (``make flat-timing``) counts from the same
-register: it resolves the top's constraints in a session of the top alone
-and reads them flat. The registers on the top's port paths stand within
-20.1 ps of that mean at SS, 15.0 ps at TT and 14.6 ps at FF in both
-revisions (run flat-1, on the flow's extraction), so the mean arrival at the port
-registers is the same to within that. In run flat-1 the mean arrival of
-``clk`` after the ``clk`` pin is 588.4 ps at SS and 420.0 ps at FF in A0
-(route-22), and 579.4 ps and 412.7 ps in B0 (eco-12); that of ``ring_clk``
-is 146.5 ps (B0 146.4 ps) and 100.9 ps.
+with ``at_mean_arrival`` wherever the top is timed, the sign-off included.
+Flat timing (``make flat-timing``) counts from the same register: it
+resolves the top's constraints in a session of the top alone at each corner
+and reads them flat. The hand-off constraints under Views are resolved at
+SS and name the register picked there (A0
+``u_plc_xbar.g_slice[5].u_queue.head_data[29]``, B0
+``u_cpl.g_slice[3].u_queue.g_entry[3].entry_q[37]``); at FF it stands
+1.0 ps after (A0) and 2.8 ps before (B0) the FF mean, and flat hold at FF
+counted from it is +6.0 ps (A0) and +0.3 ps (B0).
+
+The registers on the top's port paths stand within 20.1 ps of the mean at
+SS, 15.0 ps at TT and 14.6 ps at FF in both revisions (run flat-1, on the
+flow's extraction), so the mean arrival at the port registers is the same
+to within that. In run flat-1 the mean arrival of ``clk`` after the
+``clk`` pin is 588.4 ps at SS and 420.0 ps at FF in A0 (route-22), and
+579.4 ps and 412.7 ps in B0 (eco-12); that of ``ring_clk`` is 146.5 ps
+(B0 146.4 ps) and 100.9 ps.
 
 .. list-table::
    :header-rows: 1

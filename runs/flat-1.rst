@@ -109,6 +109,30 @@ the ``clocks`` check: A0 ``g_bay[0]``'s ``g_entry[2].entry_q[11]`` at SS;
 B0 ``g_bay[7]``'s ``plc_code_q[1]`` at SS); their arrivals were not
 compared with these here.
 
+Rebuild and hand-off constraints
+--------------------------------
+
+The top's constraint files changed in comments only, and the hand-off
+views' session now reads the parasitics before each mode's constraints
+(commit 3187700). From that commit, in a new build folder, ``make
+flow-route FLOW_THREADS=4``, ``make eco FLOW_THREADS=4`` and ``make views
+FLOW_THREADS=4`` ran in about two hours and gave the same final DEF
+checksums (SHA-256, first 8) as route-22 and eco-12: A0 top ``4fed55f8``,
+slice ``84b7ebb7``; B0 top ``48c90953``, slice ``eade63bb``; the ECO's
+counts are eco-12's (207 added, 154 resized, 4 moved at the top; 6 added in
+the slice).
+
+The hand-off constraints of the top, resolved at SS, now name the registers
+that flat timing counts from at SS: A0
+``u_plc_xbar.g_slice[5].u_queue.head_data[29]``, B0
+``u_cpl.g_slice[3].u_queue.g_entry[3].entry_q[37]`` (before, B0's named
+``g_bay[2]``'s ``g_entry[1].entry_q[0]``, 4.8 ps after the mean at SS,
+picked before the parasitics were read). One file serves every corner: at
+FF these registers stand 1.0 ps after (A0) and 2.8 ps before (B0) the FF
+mean. Flat timing at FF in the functional mode with that register in place
+of the FF pick (a probe, by hand) met setup and hold: A0 hold +6.0 ps, B0
+hold +0.3 ps (an input path; outputs +2.7 ps).
+
 Each check seen to fail
 -----------------------
 
