@@ -133,6 +133,23 @@ mean. Flat timing at FF in the functional mode with that register in place
 of the FF pick (a probe, by hand) met setup and hold: A0 hold +6.0 ps, B0
 hold +0.3 ps (an input path; outputs +2.7 ps).
 
+The sign-off command's clocks check
+-----------------------------------
+
+``signoff run signoff/msr_top_b0.toml --only clocks -j 2`` (eco-12, from
+21:55) and ``signoff run signoff/msr_top.toml --only clocks -j 2``
+(route-22's rebuild, from 22:09), each with its own ``--out``, in the build
+folder of run eco-12, with no other run of the command beside them until
+00:20. Each timed its six corner and mode sessions one after the other (15
+to 19 minutes each; B0's ended at 23:35, A0's at 23:49) and then began the
+functional mode's constraint audit at SS. Between 00:13 and 00:28 each
+audit searched the paths of 170 ports (about 11 a minute; B0 had reached
+426 of 2,327 in its first pass, A0 297). Two passes a mode and two modes
+put one revision's audit at about 14 hours, so neither could report within
+the session; both were stopped at 00:28 and reported nothing. The check
+stays open as a 'tool:' row in ``signoff/pending``. On route-13 the same
+audit had searched about 29 ports a minute.
+
 Each check seen to fail
 -----------------------
 
