@@ -495,6 +495,40 @@ proc eco_repair_design {} {
   set_dont_use $::dont_use
 }
 
+# signal nets with two or more pins and no wire
+proc wireless_nets {} {
+  set nets {}
+  foreach net [[block] getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+    if {[$net getWire] eq "NULL"} { lappend nets $net }
+  }
+  return $nets
+}
+
+# A repair that changes a net and then takes the change back (a delay cell
+# put in and taken out again) removes the net's wires, while its cells and
+# pins stay as they were, so no step that routes changed nets routes it
+# again: eco-12 lost two nets so in its second port round, and its LVS found
+# them open. Each such net is taken off one pin and put back inside an
+# incremental global route, which then routes it; returns their number.
+proc route_lost {tag} {
+  global build changed
+  set lost [wireless_nets]
+  if {![llength $lost]} { return 0 }
+  global_route -start_incremental
+  foreach net $lost {
+    dict set changed [$net getName] $net
+    set iterm [lindex [$net getITerms] 0]
+    if {$iterm eq ""} { error "route_lost: [$net getName] has no instance pin" }
+    $iterm disconnect
+    $iterm connect $net
+  }
+  puts "$tag: [llength $lost] nets without wires routed again: [join [lmap net $lost { $net getName }]]"
+  global_route -end_incremental -congestion_report_file $build/reports/congestion_eco_$tag.rpt
+  return [llength $lost]
+}
+
 proc eco_detailed_route {} {
   detailed_route -output_drc $::build/reports/eco_drc.rpt -verbose 1 -droute_end_iter $::route_iterations
   set report [open $::build/reports/eco_drc.rpt]
@@ -550,6 +584,13 @@ if {$markers == 0 && [info exists port_window_rounds]} {
   }
 }
 
+# nets whose wires a repair removed without changing them
+set lost_nets 0
+if {$markers == 0} {
+  set lost_nets [route_lost lost]
+  if {$lost_nets} { set markers [eco_route lost 0] }
+}
+
 # the clear tracks' obstructions go before the fill
 foreach obstruction $clear_obstructions {
   odb::dbObstruction_destroy $obstruction
@@ -593,10 +634,12 @@ if {[catch {extract_wires $build/final.spef} message]} {
   read_wires $build/final.spef
   set parasitics "extracted by OpenROAD, [file tail $extraction_rules]"
 }
-stage_summary eco overflow $overflow router_markers $markers rounds $round nets_rerouted [dict size $changed] \
+set unrouted [lmap net [wireless_nets] { $net getName }]
+stage_summary eco overflow $overflow router_markers $markers unrouted_nets [llength $unrouted] \
+  lost_nets_rerouted $lost_nets rounds $round nets_rerouted [dict size $changed] \
   port_rounds $port_rounds port_nets_rerouted $port_nets \
   {*}[concat {*}[lmap {key value} $counts { list cells_$key $value }]] {*}[data_slew] parasitics $parasitics
 timing_report $build/reports eco "worst of SS and FF, propagated clocks"
-if {$markers > 0 || ![file exists $build/final.spef]} {
-  error "B0 of $top is not clean: $markers router markers, parasitics $parasitics"
+if {$markers > 0 || [llength $unrouted] || ![file exists $build/final.spef]} {
+  error "B0 of $top is not clean: $markers router markers, [llength $unrouted] nets without wires ([join [lrange $unrouted 0 9]]), parasitics $parasitics"
 }
