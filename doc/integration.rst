@@ -85,14 +85,14 @@ SS and name the register picked there (A0
 ``u_plc_xbar.g_slice[5].u_queue.head_data[29]``, B0
 ``u_cpl.g_slice[3].u_queue.g_entry[3].entry_q[37]``); at FF it stands
 1.0 ps after (A0) and 2.8 ps before (B0) the FF mean, and flat hold at FF
-counted from it is +6.0 ps (A0) and +0.3 ps (B0).
+counted from it is +6.0 ps (A0) and +1.1 ps (B0, eco-13).
 
 The registers on the top's port paths stand within 20.1 ps of the mean at
 SS, 15.0 ps at TT and 14.6 ps at FF in both revisions (run flat-1, on the
 flow's extraction), so the mean arrival at the port registers is the same
 to within that. In run flat-1 the mean arrival of ``clk`` after the
 ``clk`` pin is 588.4 ps at SS and 420.0 ps at FF in A0 (route-22), and
-579.4 ps and 412.7 ps in B0 (eco-12); that of ``ring_clk`` is 146.5 ps
+579.4 ps and 412.7 ps in B0 (eco-12 and eco-13); that of ``ring_clk`` is 146.5 ps
 (B0 146.4 ps) and 100.9 ps.
 
 .. list-table::
@@ -167,7 +167,7 @@ Revision B0
 B0 is the same block, closed again by ECO for the revised aging guidance: a
 hold uncertainty of 10 ps at SS and FF and a data-net transition of at most
 110 ps. Outline, pins, macros, clock tree, power and port budgets are those
-of A0. In run eco-12 both levels' B0 were made on route-22 (its slice is
+of A0. In run eco-13 both levels' B0 were made on route-22 (its slice is
 route-19's); the slice's B0 is signed off, and both netlists are proved
 equal to the RTL and to A0's (``make eco-count``):
 
@@ -179,13 +179,13 @@ msr_top     126,876    207      154      4        0            0.17%
 =========  ========  =====  =======  =====  =======  ===============
 
 Both revisions of the top meet the 60 ps clock-net transition at SS with
-54.7 ps at worst (route-22 and eco-12). The ECO keeps the tracks beside the
+54.7 ps at worst (route-22 and eco-13). The ECO keeps the tracks beside the
 hand-built clock trunk, halves, taps and split tree nets free of signal
 wires, since wires laid there add to those nets' capacitance and put
 trunk pins over the limit (``eco/README.rst``).
 
 ``make views`` builds the hand-off views of both revisions at both levels;
-on route-22 and eco-12 it wrote all four sets (GDS, abstract, Liberty at
+on route-22 and eco-13 it wrote all four sets (GDS, abstract, Liberty at
 SS, TT and FF, netlist, SPEF for each corner and the SDC of each mode).
 
 The top's ECO had failed to close its route until eco-10. The corner where
@@ -198,5 +198,8 @@ and then every signal net, keeping the clock nets' wires, and sets the input
 paths' delay cells again on its own extracted wires; on route-18's top its
 second detailed-route call closed the route without either fallback, and on
 route-22's, with the tracks beside the clock trunk kept clear, its first
-round's detailed route closed it the same way (eco-12). The allowance is 3%
+round's detailed route closed it the same way (eco-12). It then routes
+again any net that a repair left without wires while its cells stayed as
+they were, and fails on any still left (eco-12 left two, eco-13 routed
+them). The allowance is 3%
 of each level's A0 cells (841 at the slice, 3,806 at route-22's top).

@@ -91,21 +91,27 @@ RVT BUFx2 cells (eco-7). Extraction is OpenROAD's, as in the flow
        and at the top on the output paths, stepped down or added so that
        each end meets the 3 ps setup target
        and the hold margin, then steps 4 and 5 without ``reroute_all``
+   * - 5c
+     - every signal net of two or more pins that has no wire routed again
+       (taken off one pin and put back inside an incremental global route,
+       then detailed-routed): a repair that puts a delay cell in and takes
+       it out again removes the net's wires while its cells stay as they
+       were, which left two nets of eco-12 open (``runs/eco-13.rst``)
    * - 6
      - the obstructions of step 2 removed, fillers, supply connections, ``final.odb``, ``final.def`` and
        ``final.v``
    * - 7
      - extraction to ``final.spef`` and timing on it (``summary_eco.txt``);
-       the stage fails if router markers remain or extraction refuses the
-       layout
+       the stage fails if router markers remain, a signal net has no wire
+       or extraction refuses the layout
 
 Results are written to ``build/b0/LEVEL``: the database, DEF, netlist, SPEF
 and GDS, and for the slice its abstract and timing views in ``views/``, one
 session a corner, from the B0 functional constraints without port drivers.
 The summaries give setup and hold WNS and TNS at both corners, the worst
 data-net slew and the pins over the limit, and after the ECO also overflow,
-router markers, rerouted nets and the cells added, resized, moved and
-removed.
+router markers, nets without wires, nets routed again and the cells
+added, resized, moved and removed.
 
 Make targets
 ------------

@@ -1,10 +1,12 @@
 flat-1: the port budgets' reference, and flat timing of route-22 and eco-12
-==========================================================================
+===========================================================================
 
 This run changes no layout. It times the whole block flat on route-22's
 rebuild (A0, top DEF ``4fed55f8``, slice ``84b7ebb7``) and on eco-12 (B0),
 in the build folder of run eco-12, after the port budgets were given one
-reference (commits 979fb0a, e7134c5, 6a34a58 and 024c8e9).
+reference (commits 979fb0a, e7134c5, 6a34a58 and 024c8e9). B0 was made
+again later as eco-13, which routes two nets that eco-12 had left without
+wires; its flat timing is in its own record.
 
 The reference
 -------------

@@ -748,6 +748,15 @@ this table.
      - 1
      - 0
      - not read
+   * - eco-13
+     - msr_top
+     - B0 on route-22, as eco-12 with the two nets that it left without wires routed
+     - +2.8
+     - 0
+     - +3.4
+     - 1
+     - 0
+     - not read
 
 At placement, hold is shown before any hold repair. The trials ran the
 top's tree and global-route stages from route-10's placement at six to eight
