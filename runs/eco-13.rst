@@ -117,4 +117,10 @@ when this record landed is below; what is not listed had not reported.
          note: asap7 has no LVS deck: the GDS's metal and vias were traced to the cells' pins, and no device was extracted
          note: traced to their pins, and not checked inside: msr_slice
 
-The DRC run had finished 95 of its 463 windows at 03:05.
+The DRC run reported at 04:00:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 4843 s
+         note: the deck ran on 463 of the die's 2312 windows; --seed draws others
+         note: 220258 markers lie in 14 rules that stock blocks break too, and are not judged
