@@ -117,6 +117,18 @@ when this record landed is below; what is not listed had not reported.
          note: asap7 has no LVS deck: the GDS's metal and vias were traced to the cells' pins, and no device was extracted
          note: traced to their pins, and not checked inside: msr_slice
 
+Then, by 04:41:
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed, 6564 s
+         note: neither Liberty nor the SDC limits fanout
+   PASS  parasitics   3 of 3 items passed, 6578 s
+   PASS  slack        36 of 36 items passed, 6604 s
+         note: timed by the project's Liberty views as given, not flat: msr_slice
+   PASS  corners      11 of 11 items passed, 6611 s
+         note: one set of RC rules serves the slow and the fast corner
+
 The DRC run reported at 04:00:
 
 .. code-block:: text
