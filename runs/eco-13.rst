@@ -136,3 +136,16 @@ The DRC run reported at 04:00:
    PASS  drc          3 of 3 items passed, 4843 s
          note: the deck ran on 463 of the die's 2312 windows; --seed draws others
          note: 220258 markers lie in 14 rules that stock blocks break too, and are not judged
+
+Weaknesses left
+---------------
+
+- A0's route stage uses the same post-route repair (``repair_routed`` in
+  ``flow/scripts/route_repair.tcl``) whose undone edit lost eco-12's two
+  nets. A0 counts its nets without wires (``unrouted_nets``, 0 on
+  route-22; CI's route check fails on any), but does not route such nets
+  again by itself; its route stage was not changed, so that A0 stays
+  route-22.
+- B0's flat hold at FF is +0.1 ps at ``plc2_data[79]``, and +1.1 ps when
+  counted from the hand-off constraints' register: a later reference on
+  the chip's side would take it.
